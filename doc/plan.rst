@@ -1,0 +1,316 @@
+Sitiawan-GLM specification
+==========================
+
+The unit matches the gray levels of a test die to its reference, tile by tile,
+before the defect detector subtracts the two images. It is built in IHP SG13G2
+at 120 MHz (8.333 ns) as one top level, ``glm_top``, that holds four copies of a
+hardened lane partition, ``glm_lane``. Each lane owns one 64-pixel band of a
+256-pixel swath and holds five SRAM macros, so the unit has 20.
+
+This document is the specification. The ports, packets, registers and the
+outcome of every collision are in the interface specification
+(``doc/interface.rst``). The reference model in ``model/glm_model.py`` follows
+this text bit for bit.
+
+Data flow
+---------
+
+Every cycle the build stream can carry one reference and test pixel pair per
+band, and the apply stream one delayed test pixel per band. The four lanes do
+the same work in lockstep.
+
+1. Each pixel pair increments one bin of the joint histogram of its tile.
+2. When the last pixel of a tile row (64 rows of 64 beats) has been binned, the
+   two histogram macros swap. The finished one is scanned for the 25th, 50th and
+   75th percentile test level of each reference level and cleared behind the
+   scan.
+3. Levels with too few samples or too wide a spread are rejected and filled
+   from their valid neighbours. The offsets are smoothed, and the curve is
+   forced monotonic with a minimum step. The lane hands the curve to the top.
+4. The top collects the four curves of a tile row and expands them into
+   256-entry lookup tables, each the inverse of a curve. Each lane's table word
+   holds three tile columns (left neighbour, own, right neighbour).
+5. On the apply stream each lane reads the tables of the two tile rows nearest
+   to the pixel, picks the two tile columns nearest to it, and interpolates
+   bilinearly to a 10-bit corrected pixel.
+
+Sizing parameter
+----------------
+
+``CURVE_POINTS`` (written N below) is the number of reference levels and so of
+curve points. It is set in ``rtl/glm_pkg.sv``. The requirements accept 24 to 32.
+The histogram always has 32 test levels and needs 16 N words of the 512.
+
+Numbers
+-------
+
+All levels and curve values are 8.2 fixed point, so a pixel value v sits at
+4v. A reference level covers the pixel values v with ``(v * N) >> 8`` equal to
+it. Its centre is
+
+    Rc[r] = floor((1024 r + 512) / N) - 2
+
+which is 32 r + 14 for N = 32. A test level t = v >> 3 covers the positions
+32 t - 2 to 32 t + 30. ``MIN_STEP`` = floor(256 / N) (8 for N = 32).
+``RECIP[k]`` = floor((65536 + floor(k / 2)) / k) for k = 2 to N - 1.
+``>>>`` below is an arithmetic shift, which rounds towards minus infinity.
+
+Histogram
+---------
+
+Bin (r, t) of a pixel pair (ref, test) is r = (ref * N) >> 8 and t = test >> 3.
+It lives in word 16 r + (t >> 1), bits 15:0 for even t and bits 31:16 for odd
+t, of the histogram being filled. A tile holds at most 4096 samples, so a
+16-bit count never wraps.
+
+The update pipeline follows the requirements. The word address is registered
+and drives read port A. The read word is registered one cycle later. In the
+next cycle the word, taken from that register or forwarded from the writes of
+the two previous cycles, gets its half incremented and is written through port
+B. Forwarding compares the histogram select bit and the word address of each
+write with the word being updated and takes the newest match, so a run of one
+bin never stalls and no count leaks across the swap. The macro gives
+undefined data when port A reads a word that port B writes at the same edge;
+that read is always replaced by a forwarded word.
+
+The swap happens after the pixel that the top marks as the last of the tile
+row. The scan of the finished histogram starts at least three cycles after that
+pixel, when its last write has landed.
+
+Percentile scan
+---------------
+
+For each reference level r the scan reads the 32 counts c[0..31] and forms
+n = sum of c and the cumulative counts C(t) = c[0] + ... + c[t] (C(-1) = 0).
+For q = 1, 2, 3:
+
+- target = (n q) >> 2
+- t_q is the smallest t with C(t) > target
+- frac = target - C(t_q - 1)
+- P_q = 32 t_q - 2 + floor(32 frac / c[t_q])
+
+P_q is a signed 11-bit value from -2 to 1021, and is only computed for n > 0.
+Each word read is written back as zero, so the histogram is clear when the scan
+ends. The scan reads 16 N words and has a fixed length.
+
+Curve fit
+---------
+
+The thresholds ``min_count`` and ``max_spread`` are those in force when the
+first pixel of the tile row arrived (see Configuration in the interface
+specification).
+
+1. Level r is valid when n > 0, n >= min_count and P_3 - P_1 <= max_spread.
+   A valid level has the offset d[r] = P_2 - Rc[r].
+2. Rejected levels are filled. With no valid level, d[r] = 0 for every r. A
+   rejected level with valid levels on both sides, a the nearest below and b
+   the nearest above, gets
+   d[r] = d[a] + (((d[b] - d[a]) (r - a) RECIP[b - a] + 32768) >>> 16).
+   A rejected level with valid levels on one side only takes the offset of the
+   nearest one.
+3. Smoothing: e[r] = (d[r-1] + 2 d[r] + d[r+1] + 2) >>> 2, with d[-1] = d[0] and
+   d[N] = d[N-1].
+4. C[r] = Rc[r] + e[r], clamped to 0 to 1023.
+5. Monotonic limit: M[0] = C[0] and M[r] = max(C[r], M[r-1] + MIN_STEP).
+
+M[r] is an 11-bit unsigned value (at most 1023 + (N - 1) MIN_STEP). A tile with
+one valid level gives a pure offset, and a tile with none gives M = Rc, whose
+table is the identity.
+
+Lookup table expansion
+----------------------
+
+For r = 0 to N - 2 the top forms SP[r] = Rc[r+1] - Rc[r], D[r] = M[r+1] - M[r]
+(at least MIN_STEP) and islope[r] = floor(4096 SP[r] / D[r]). For each test
+value v = 0 to 255, with x = 4 v:
+
+- x < M[0]: y = Rc[0] - (M[0] - x)
+- x >= M[N-1]: y = Rc[N-1] + (x - M[N-1])
+- otherwise, with M[r] <= x < M[r+1]: y = Rc[r] + (((x - M[r]) islope[r]) >> 12)
+
+The entry is y clamped to 0 to 1023. With M = Rc every islope is 4096 and the
+entry is 4 v.
+
+Lane i's table word at address v holds tile column i - 1 in bits 9:0, column i
+in bits 19:10 and column i + 1 in bits 29:20. Bits 31:30 are zero. Lane 0 has its
+own column in bits 9:0 and lane 3 its own in bits 29:20.
+
+Interpolation
+-------------
+
+A pixel at column x (0 to 63) of its band and row y (0 to 63) of tile row g
+uses two table rows and two tile columns.
+
+- Columns: for x < 32 the left value L is bits 9:0 and the right value R bits
+  19:10 of each word; for x >= 32, L is bits 19:10 and R bits 29:20. The right
+  weight is wx = {~x[5], x[4:0], 1} (2 x + 65 or 2 x - 63, out of 128), which
+  puts tile centres at column 31.5.
+- Rows: for y < 32 the upper table is tile row g - 1 and the lower g; for
+  y >= 32 the upper is g and the lower g + 1. The lower weight is
+  wy = {~y[5], y[4:0], 1}. In the first half of a frame's first tile row the
+  upper table is g, and in the second half of its last tile row the lower
+  table is g (the vertical clamp).
+- h = L (128 - wx) + R wx for the upper and the lower word (17 bits each),
+  v = hU (128 - wy) + hL wy (24 bits), and the corrected pixel is
+  (v + 8192) >> 14, which never exceeds 1023.
+
+A pixel in bypass (see Frame pairing) comes out as 4 v.
+
+Histogram and table memories
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_hist0``, ``u_hist1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.5 x 219.8 um)
+     - one is filled (A reads, B writes) while the other is scanned (A reads,
+       B writes zero)
+   * - ``u_lut0`` to ``u_lut2``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.6 x 118.8 um)
+     - the table of tile row g lives in bank g mod 3
+
+Tile rows g are counted from reset and never restart at a frame. At the slow
+corner the two-port macro gives read data 6.6 ns after the clock and the
+single-port one 5.1 ns, so read data is registered next to the macro with
+nothing in front. Every ``*_DLY`` pin is tied to 1 and every BIST pin to 0.
+While ``test_mode`` is high every memory enable is held low.
+
+Apply pipeline and latency
+--------------------------
+
+The apply path has a constant latency of 10 cycles: an apply beat sampled at
+the top's input at rising edge k is presented on the ``corr_`` ports from edge
+k + 9, so the detector samples it at edge k + 10. The ten registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - k
+     - top input register
+   * - k + 1
+     - top distribution register (position, banks, bypass)
+   * - k + 2
+     - lane input register
+   * - k + 3
+     - table address register in front of the macros
+   * - k + 4
+     - macro input latch
+   * - k + 5
+     - read data register
+   * - k + 6
+     - horizontal interpolation
+   * - k + 7
+     - vertical interpolation
+   * - k + 8
+     - lane output register (rounded)
+   * - k + 9
+     - top output register
+
+Bank and column selection are done next to the table macros, so only two
+10-bit values a table row leave their channel.
+
+Table write window
+------------------
+
+The top writes the table of tile row g into bank g mod 3 of every lane, 256
+words on consecutive cycles. Bank g mod 3 holds table g - 3 until then, and the
+apply stream reads it up to the middle of tile row g - 2. The write of table g
+may start once the apply stream has finished with table g - 3, judged 8 cycles
+after the apply beat that showed it entered the top, and must end before the
+first apply beat that reads table g enters the top. Tables are written in the
+order of g.
+
+With both streams at one beat a cycle, every table is written inside its
+window when the apply stream lags the build stream by 128 to 224 rows. The
+lower bound is 1.5 tile rows (96 rows) plus the time from a tile row's last
+pixel to its table's last word (at most 1,800 cycles, 28 rows). The upper
+bound is 3.5 tile rows (224 rows), set by the top's curve buffer, which holds
+one tile row of four curves until its window opens. Outside these bounds a
+table can miss its window. The interface specification gives the outcome.
+
+Frame pairing
+-------------
+
+Each build frame, at its start of frame, records an entry with its first tile
+row g0, its height H in tile rows and the number of tile rows that it
+completed. Each apply frame pairs with the oldest entry that has not been
+applied. An apply frame with no entry is unpaired and passes through in
+bypass. A paired apply frame takes g0 and H from its entry, so the vertical
+clamp and the banks follow the build frame even when the heights change from
+frame to frame. A pixel whose upper or lower table belongs to a tile row that
+the build frame did not complete (after a framing error) is passed in bypass.
+
+Start-up
+--------
+
+``rst_n`` is asserted asynchronously and released through ``glm_reset_sync``
+(two flip-flops). After its release each lane clears both histograms through
+both ports and writes the identity table (4 v in all three columns) into all
+three banks at once, which takes 256 cycles. ``stat_ready`` rises when all
+four lanes are done, at most 270 cycles after the release. Nothing is
+accepted while it is low.
+
+Timing and sizes
+----------------
+
+Clock ``clk`` runs at 8.333 ns in mode ``func`` and 40 ns in mode ``shift``
+(``scan_en`` and ``test_mode`` high). Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns, with 5% derates early and late on cells and nets. The
+build inputs arrive 3.0 ns, the apply inputs 4.2 ns after the mean clock arrival
+at the registers, and the corrected output is required 3.3 ns before it.
+
+The clock plan allows at most 5.1 ns of insertion delay at every corner and
+0.7 ns of skew over every flop and SRAM clock pin. We plan 2.2 ns in the top's
+trunk and 2.4 ns inside a lane at the slow corner. Skew is shared as 0.25 ns
+within a lane, 0.2 ns between the four lane clock ports and 0.25 ns between the
+top's own flops and the lanes. The two-port read has about 0.67 ns of slack
+without useful skew, so any SRAM clock advance is at most 0.1 ns. The SRAM
+input hold time is 1.02 ns on data and 0.89 ns on address at the slow corner,
+so about 240 driven SRAM inputs a lane get hold delays, budgeted at 1,000
+delay cells a lane.
+
+Floorplan
+---------
+
+The outline is about 1:4 with lanes 0 to 3 stacked from north to south.
+
+- Lane: about 1,200 um by 1,200 um at 53% utilization. The two histogram macros
+  sit in the north-west corner, one above the other, pin edges facing a shared
+  channel of about 100 um that holds the fill and scan logic. The three table
+  macros sit in the north-east corner, two facing a shared channel and the
+  third facing south. A gap of about 100 um between the groups carries their
+  north-south wiring. The south part holds the curve fit and the
+  interpolation. Build and apply ports are on the west edge, the corrected
+  output on the east edge.
+- Top: about 1,400 um by 5,300 um. Lanes 0 and 1 sit north of a band of about
+  350 um that holds the top's own logic, lanes 2 and 3 south of it. A spine of
+  about 120 um on the west edge carries the buses to the lanes, and a strip of
+  about 40 um on the east edge carries the corrected pixels back. The channels
+  between lanes 0 and 1 and between lanes 2 and 3 are at most 40 um.
+- Stream inputs, ``clk`` and ``rst_n`` are at mid-height on the west edge,
+  beside the band; outputs at mid-height on the east edge.
+
+Power
+-----
+
+The chip's core ring feeds each rail at five taps (three north, two south) as
+block pins on TopMetal2. A lane has Metal1 rails, Metal5 straps that also cross
+the SRAMs' Metal4 supply pins, and TopMetal1 straps that are its supply pins.
+The top adds tap bars along the north and south edges, TopMetal2 straps across
+the die and north-south trunks. The 2% limit at 1.25 times the peak workload
+is 1.6% at the workload, shared as 1.1% for the top and 0.5% for a lane.
+
+Scan
+----
+
+Full scan with ``sg13g2_sdfrbpq_1`` flip-flops, swapped after the floorplan
+and stitched by location after the first global placement. Each lane has four
+chains that start and end at its ports; the top has four of its own. Top
+chains 4 i to 4 i + 3 pass through lane i, and chains 16 to 19 through the
+top's own flops. No chain ends on the first stage of the reset synchronizer.
