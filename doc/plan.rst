@@ -8,9 +8,8 @@ hardened lane partition, ``glm_lane``. Each lane owns one 64-pixel band of a
 256-pixel swath and holds five SRAM macros, so the unit has 20.
 
 This document is the specification. The ports, packets, registers and the
-outcome of every collision are in the interface specification
-(``doc/interface.rst``). The reference model in ``model/glm_model.py`` follows
-this text bit for bit.
+outcome of every collision are in the interface specification. The reference
+model follows this text bit for bit.
 
 Data flow
 ---------
@@ -38,7 +37,8 @@ Sizing parameter
 ----------------
 
 ``CURVE_POINTS`` (written N below) is the number of reference levels and so of
-curve points. It is set in ``rtl/glm_pkg.sv``. The requirements accept 24 to 32.
+curve points. It is a constant of the shared package ``glm_pkg``. The
+requirements accept 24 to 32.
 The histogram always has 32 test levels and needs 16 N words of the 512.
 
 Numbers

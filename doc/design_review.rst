@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked with the requirements and the plan alone. Each row below is a fault
+that they showed with a concrete case. The fix is now part of the
+specification, and the last column names the bench run or layout run that
+covers it. A second review of the plan added rows S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The last pixel of one tile row and the first of the next hit the same
+       word (bins (12,12) and (12,13), word 198). Forwarding on the address
+       alone gives the new histogram the old one's word, and a flat region
+       then carries 4096 counts into every tile row. The scan's first read
+       also meets the last write.
+     - The forward compare includes the histogram select bit. The scan starts
+       three cycles after the tile's last pixel.
+     - bench run ``forward``
+   * - R2
+     - high
+     - With tile rows counted per frame, back-to-back frames of 4 tile rows
+       need bank 0 for the last tile row of one frame and the first of the
+       next at once, so the write window is zero.
+     - Tile rows are counted from reset. The first and last half tile row of
+       a frame read one table twice.
+     - bench runs ``frames_low`` and ``frames_high`` (frames of 4 and 5 tile
+       rows at lags of 128 and 224 rows)
+   * - R3
+     - high
+     - After a reset in mid-traffic the apply stream starts a frame about 96
+       rows before the build stream. Pairing the first start of frame of each
+       stream gives every apply frame the next frame's tables for good.
+     - Each apply frame pairs with the oldest build frame that started before
+       it and has not been applied. An apply frame with none passes in bypass
+       and sets an error bit.
+     - bench run ``reset``
+   * - R4
+     - medium
+     - A packet in frame F changes ``MAX_SPREAD`` and takes effect at F+1's
+       start, which comes before the scan of F's last tile row. An apply-side
+       setting taken at the build's start of frame changes in mid-frame on
+       the output.
+     - Thresholds are captured with each histogram at its first pixel. The
+       frame height travels in the frame's pairing entry.
+     - bench run ``config``
+   * - R5
+     - medium
+     - A build frame of 255 rows leaves 63 rows of counts in the histogram
+       being filled, and the next frame builds on them with no error.
+     - A frame that is not whole tile rows of 64 beats sets the framing error
+       bit, drops the rest of the frame, discards the histogram being filled
+       and waits for a start of frame at least 1,024 cycles later.
+     - bench run ``framing``
+   * - R6
+     - high
+     - A flat tile has all samples at one level. Filling the other levels with
+       that median gives a constant curve and a step-shaped table (98 maps to
+       about 4 and 101 to about 252).
+     - Rejected levels carry their neighbours' offset, the curve keeps a
+       minimum step, one valid level gives a pure offset and none gives the
+       identity.
+     - bench run ``fit``
+   * - R7
+     - medium
+     - The window tracker inside the gated expansion logic stops counting
+       apply rows while the gate is off, and every table is refused.
+     - Window tracking and apply-position counters run on the free-running
+       clock. Only the expansion datapath is gated.
+     - bench runs ``workload`` and ``bubbles`` with gating active; the gate
+       enable in the mutant draw
+   * - R8
+     - high
+     - 13,000 top cells at 53% fill 3.4 mm of a 150 um spine, and the supply
+       trunks do not fit beside them.
+     - The top's logic moves to a band of about 350 um between lanes 1 and 2.
+       The spine carries only buses.
+     - first top floorplan and global route (run record)
+   * - R9
+     - medium
+     - A 140 um TopMetal1 trunk at 140 mW drops 0.94% by itself and leaves
+       almost nothing of the top's share for taps and vias.
+     - Trunks sized for about 0.75% (about 220 um a rail at 170 mW), under
+       the five taps, with tap via arrays of several tens of cuts.
+     - the top's first IR run fed at the five taps, and the project's own
+       drop and current density script at 1.25 times the workload
+   * - R10
+     - medium
+     - A lane of 1,150 um leaves 48 um between the macro groups for about 170
+       signals, six SRAM clock pins and their hold cells.
+     - The lane is about 1,200 um wide with a gap of about 100 um. Bank and
+       column selection sit in the table channel.
+     - the lane's first global route (run record)
+   * - R11
+     - medium
+     - A 0.25 ns SRAM clock advance takes a third of the skew limit, and
+       every driven SRAM input still misses hold by about 0.65 ns at the slow
+       corner.
+     - At most 0.1 ns of advance, the skew shares of the specification, and
+       hold delays on about 240 SRAM inputs a lane.
+     - the lane's clock tree and hold repair at both corners, and the
+       project's own flat insertion and skew script
+   * - S1
+     - medium
+     - Frames of 8 tile rows with long pauses between frames. The rule
+       "before apply reaches the middle of tile row g - 1" refuses the first
+       table of the next frame, which the clamp does not read before that
+       frame starts.
+     - The window is defined by the tables that apply still reads: table g
+       may be written once table g - 3 is finished with and until table g is
+       first read. At a frame end all its tables are finished with.
+     - bench run ``pause``
+   * - S2
+     - high
+     - After an unpaired or dropped frame, build and apply tile-row numbers
+       separate for good and every later table is refused.
+     - Each pairing entry carries the frame's first tile row, unpaired frames
+       are not counted, and a dropped frame still advances the count by its
+       full height.
+     - bench run ``unpaired``
+   * - S3
+     - medium
+     - A framing error right after a complete tile row clears both
+       histograms while the good row is still being scanned.
+     - Only the histogram being filled is discarded. A running scan finishes
+       and delivers its curve.
+     - bench run ``framing``
+   * - S4
+     - medium
+     - Packets before the first start of frame after reset are ignored, so the
+       first frame always runs with reset values.
+     - Packets are taken as soon as ``stat_ready`` is high. Each packet is one
+       beat, so reset cannot cut one in half.
+     - bench run ``config``
+   * - S5
+     - medium
+     - A frame no taller than the stream lag is applied with the next frame's
+       height, because the height is read at the apply start of frame.
+     - The height is stored in the build frame's pairing entry and used by
+       the apply frame that pairs with it.
+     - bench run ``config`` (a frame of 1 tile row, then one of 3, at a lag of
+       128 rows)

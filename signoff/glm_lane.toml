@@ -1,0 +1,40 @@
+include = "signoff/glm_lane.limits.toml"
+design = "designs/glm_lane.json"
+
+[files]
+synth = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/1_2_yosys.v"
+def = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/6_final.def"
+gds = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glm_lane.sdc"]
+
+# Lane port budgets, derived in the specification (Timing and sizes)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout flow; the RTL ties scan_out low"
