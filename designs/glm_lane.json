@@ -35,6 +35,8 @@
       "rtl/glm_lut_expand.sv",
       "rtl/glm_stream_out.sv",
       "rtl/glm_top.sv",
+      "tb/glm_tb_model.sv",
+      "tb/glm_tb_reference.sv",
       "tb/glm_tb.sv"
     ],
     "inc": [],

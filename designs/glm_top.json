@@ -35,6 +35,8 @@
   "bench": {
     "top": "glm_tb",
     "files": [
+      "tb/glm_tb_model.sv",
+      "tb/glm_tb_reference.sv",
       "tb/glm_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1019 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of the gray-level matching unit.
+module glm_tb;
+  import glm_tb_model::*;
+
+  localparam int LATENCY = 10;
+  localparam int LATENCY_GIVE_UP = 24;    // cycles before an expected beat counts as lost
+  localparam int READY_LIMIT = 270;
+  localparam int HOLDOFF = 1024;
+  localparam int REPORT_LIMIT = 20;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        build_tvalid = 1'b0;
+  logic [63:0] build_tdata = '0;
+  logic [1:0]  build_tuser = '0;
+  logic        build_tlast = 1'b0;
+  logic        apply_tvalid = 1'b0;
+  logic [31:0] apply_tdata = '0;
+  logic        apply_tuser = 1'b0;
+  logic        apply_tlast = 1'b0;
+  logic        corr_tvalid;
+  logic [39:0] corr_tdata;
+  logic        corr_tuser;
+  logic        corr_tlast;
+  logic        stat_ready;
+  logic [3:0]  stat_error;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  glm_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .build_tvalid (build_tvalid),
+    .build_tdata  (build_tdata),
+    .build_tuser  (build_tuser),
+    .build_tlast  (build_tlast),
+    .apply_tvalid (apply_tvalid),
+    .apply_tdata  (apply_tdata),
+    .apply_tuser  (apply_tuser),
+    .apply_tlast  (apply_tlast),
+    .corr_tvalid  (corr_tvalid),
+    .corr_tdata   (corr_tdata),
+    .corr_tuser   (corr_tuser),
+    .corr_tlast   (corr_tlast),
+    .stat_ready   (stat_ready),
+    .stat_error   (stat_error),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // CLOCK
+  real period_ns = 8.333;
+  int  cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // RUN SETTINGS
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  int          now;                 // edge that samples the beats driven in this half cycle
+  int          cycle_limit = 100000;
+  int unsigned random_state;
+  int          expected_error;
+  int          build_gap_percent = 0;
+  int          apply_gap_percent = 0;
+  bit          beat_lag_mode = 0;   // apply held a fixed number of beats behind build
+  int          beat_lag_rows = 0;
+  int          beat_ahead_rows = 0;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // FAILURE REPORTING
+  int failures = 0;
+
+  // Print and count mismatches rather than call $error, which ends the run at
+  // its first call in the simulator, before the run can print BENCH FAIL.
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= REPORT_LIMIT)
+      $display("ERROR edge %0d: %s", now, message);
+    else if (failures == REPORT_LIMIT + 1)
+      $display("ERROR further mismatches are counted, not printed");
+  endfunction
+
+  // FRAME DESCRIPTIONS
+  localparam int DEFECT_NONE = 0;
+  localparam int DEFECT_SHORT_ROW = 1;  // tlast early, the row ends there
+  localparam int DEFECT_NO_TLAST = 2;   // tlast missing on the 64th beat
+
+  int unsigned frame_seed [$];
+  int          frame_pattern [$];
+  int          frame_beats [$];
+  bit          frame_sof [$];
+  int          frame_defect [$];
+  int          frame_defect_row [$];
+  int          frame_defect_beat [$];
+  int          frame_sof_edge [$];
+
+  typedef struct {
+    int          frame;
+    int          position;
+    logic [63:0] data;
+  } inline_packet_t;
+
+  inline_packet_t inline_packets [$];
+
+  // BUILD PROGRAM
+  localparam int CMD_FRAME = 0;
+  localparam int CMD_PACKET = 1;
+  localparam int CMD_IDLE = 2;
+  localparam int CMD_IDLE_AFTER_SOF = 3;
+  localparam int CMD_RESET = 4;
+  localparam int CMD_JUNK = 5;
+  localparam int CMD_STATUS = 6;
+  localparam int CMD_WAIT_APPLY = 7;
+  localparam int CMD_REFUSE = 8;
+
+  typedef struct {
+    int          kind;
+    int          frame;
+    int          value;
+    logic [63:0] data;
+  } command_t;
+
+  command_t build_program [$];
+
+  // APPLY FRAMES
+  typedef struct {
+    int          frame;      // build frame that gives the pixels and the start, or -1
+    int          lag_rows;   // start after that frame's build start of frame
+    int          delay;      // start after the previous apply frame, when frame is -1
+    int          beats;
+    bit          sof;
+    int          wrong_tlast;  // beat whose tlast is inverted, or -1
+    int          pattern;
+    int unsigned seed;
+    int          epoch;      // number of resets before the frame may start
+  } apply_frame_t;
+
+  apply_frame_t apply_program [$];
+  int           program_epoch = 0;
+
+  function automatic int add_frame(input int pattern, input int unsigned frame_seed_value, input int rows);
+    frame_seed.push_back(frame_seed_value);
+    frame_pattern.push_back(pattern);
+    frame_beats.push_back(rows * 64);
+    frame_sof.push_back(1'b1);
+    frame_defect.push_back(DEFECT_NONE);
+    frame_defect_row.push_back(-1);
+    frame_defect_beat.push_back(-1);
+    frame_sof_edge.push_back(-1);
+    return frame_seed.size() - 1;
+  endfunction
+
+  function automatic void add_command(input int kind, input int frame, input int value, input logic [63:0] data);
+    command_t command;
+    command.kind = kind;
+    command.frame = frame;
+    command.value = value;
+    command.data = data;
+    build_program.push_back(command);
+  endfunction
+
+  function automatic logic [63:0] packet(input int address, input int unsigned value);
+    logic [15:0] filler;
+    filler = 16'(next_random());
+    return {8'hA5, 8'(address), filler, 32'(value)};
+  endfunction
+
+  function automatic void send_frame(input int frame);
+    add_command(CMD_FRAME, frame, 0, '0);
+  endfunction
+
+  function automatic void send_packet(input int address, input int unsigned value);
+    add_command(CMD_PACKET, -1, 0, packet(address, value));
+  endfunction
+
+  function automatic void send_raw_packet(input logic [63:0] data);
+    add_command(CMD_PACKET, -1, 0, data);
+  endfunction
+
+  function automatic void send_inline_packet(input int frame, input int row, input int beat, input int address,
+                                             input int unsigned value);
+    inline_packet_t entry;
+    entry.frame = frame;
+    entry.position = row * 64 + beat;
+    entry.data = packet(address, value);
+    inline_packets.push_back(entry);
+  endfunction
+
+  function automatic void idle(input int cycles);
+    add_command(CMD_IDLE, -1, cycles, '0);
+  endfunction
+
+  function automatic void idle_after_sof(input int frame, input int cycles);
+    add_command(CMD_IDLE_AFTER_SOF, frame, cycles, '0);
+  endfunction
+
+  function automatic void apply_paired(input int frame, input int lag_rows, input int rows);
+    apply_frame_t entry;
+    entry.frame = frame;
+    entry.lag_rows = lag_rows;
+    entry.delay = 0;
+    entry.beats = rows * 64;
+    entry.sof = 1;
+    entry.wrong_tlast = -1;
+    entry.pattern = frame_pattern[frame];
+    entry.seed = frame_seed[frame];
+    entry.epoch = program_epoch;
+    apply_program.push_back(entry);
+  endfunction
+
+  function automatic void apply_alone(input int delay, input int rows, input int unsigned frame_seed_value);
+    apply_frame_t entry;
+    entry.frame = -1;
+    entry.lag_rows = 0;
+    entry.delay = delay;
+    entry.beats = rows * 64;
+    entry.sof = 1;
+    entry.wrong_tlast = -1;
+    entry.pattern = PATTERN_TEXTURE;
+    entry.seed = frame_seed_value;
+    entry.epoch = program_epoch;
+    apply_program.push_back(entry);
+  endfunction
+
+  // REFERENCE
+  glm_tb_reference model;
+  int              model_error_seen = 0;   // flags of the model before each reset in the run
+
+  // OUTPUT CHECKS
+  bit checking = 0;
+  bit ready_seen = 0;
+  int release_edge = -1;
+  int reset_low_edges = 0;
+  int latency_min = 1 << 30;
+  int latency_max = -1;
+  int corrected_beats = 0;
+  int first_output_edge = -1;
+  int last_output_edge = -1;
+  int ready_cycles_max = 0;
+
+  function automatic void observe();
+    if (!rst_n) begin
+      if (checking) begin
+        if (corr_tvalid !== 1'b0)
+          fail("corr_tvalid not low in reset");
+        if (stat_ready !== 1'b0)
+          fail("stat_ready not low in reset");
+        if (stat_error !== 4'b0000)
+          fail($sformatf("stat_error %b in reset", stat_error));
+      end
+      ready_seen = 0;
+      return;
+    end
+    if (!checking)
+      return;
+
+    // ready and status
+    if (!ready_seen) begin
+      if (stat_ready === 1'b1) begin
+        ready_seen = 1;
+        if (now - release_edge > ready_cycles_max)
+          ready_cycles_max = now - release_edge;
+        if (now - release_edge > READY_LIMIT)
+          fail($sformatf("stat_ready rose %0d cycles after reset release", now - release_edge));
+      end
+      else if (stat_ready !== 1'b0)
+        fail("stat_ready unknown");
+      else if (now - release_edge == READY_LIMIT + 1)
+        fail("stat_ready still low");
+    end
+    else if (stat_ready !== 1'b1)
+      fail("stat_ready fell");
+    if ((stat_error & ~expected_error[3:0]) !== 4'b0000)
+      fail($sformatf("stat_error %b, run allows only %b", stat_error, expected_error[3:0]));
+
+    // corrected beats
+    if (corr_tvalid === 1'b1) begin
+      corrected_beats++;
+      if (first_output_edge < 0)
+        first_output_edge = now;
+      last_output_edge = now;
+      if (model.expected.size() == 0)
+        fail("corrected beat with no apply beat");
+      else begin
+        glm_tb_reference::expected_t beat;
+        int latency;
+        beat = model.expected.pop_front();
+        latency = now - beat.edge_taken;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (corr_tdata !== beat.data || corr_tuser !== beat.user || corr_tlast !== beat.last)
+          fail($sformatf("apply beat of edge %0d: got data %h user %b last %b, expected %h %b %b",
+                         beat.edge_taken, corr_tdata, corr_tuser, corr_tlast, beat.data, beat.user, beat.last));
+      end
+    end
+    else if (corr_tvalid !== 1'b0)
+      fail("corr_tvalid unknown");
+    else begin
+      while (model.expected.size() > 0 && now - model.expected[0].edge_taken > LATENCY_GIVE_UP) begin
+        fail($sformatf("no corrected beat for the apply beat of edge %0d", model.expected[0].edge_taken));
+        void'(model.expected.pop_front());
+      end
+    end
+  endfunction
+
+  // STREAM PLAYERS
+  int  command_index = 0;
+  bit  command_active = 0;
+  int  command_count = 0;
+  int  build_position = 0;    // beat of the current frame, counted as sent
+  int  build_inline_next = 0;
+  bit  junk_mode = 0;
+  int  reset_count = 0;
+  bit  build_done = 0;
+  int  build_sent = 0;
+  int  build_first_edge = -1;
+  int  build_last_edge = -1;
+
+  int  apply_index = 0;
+  bit  apply_active = 0;
+  int  apply_sent_in_frame = 0;
+  int  apply_last_end = 0;
+  int  apply_sent = 0;
+
+  logic        next_build_valid;
+  logic [63:0] next_build_data;
+  logic [1:0]  next_build_user;
+  logic        next_build_last;
+  logic        next_apply_valid;
+  logic [31:0] next_apply_data;
+  logic        next_apply_user;
+  logic        next_apply_last;
+
+  function automatic void build_idle();
+    next_build_valid = 1'b0;
+    next_build_data = {next_random(), next_random()};
+    next_build_user = 2'(next_random());
+    next_build_last = 1'(next_random());
+  endfunction
+
+  function automatic void apply_idle();
+    next_apply_valid = 1'b0;
+    next_apply_data = next_random();
+    next_apply_user = 1'(next_random());
+    next_apply_last = 1'(next_random());
+  endfunction
+
+  function automatic void junk_beats();
+    int unsigned pick;
+    pick = next_random();
+    next_build_valid = pick[0];
+    next_build_data = {next_random(), next_random()};
+    next_build_user = pick[2:1];
+    next_build_last = pick[3];
+    if (pick[6:4] == 3'd0)
+      next_build_data[63:48] = 16'hA503;
+    next_apply_valid = pick[8];
+    next_apply_data = next_random();
+    next_apply_user = pick[9];
+    next_apply_last = pick[10];
+  endfunction
+
+  // Returns 1 when the frame has sent its last beat.
+  function automatic bit build_frame_beat(input int frame);
+    int row;
+    int beat;
+    int defect;
+    if (build_inline_next < inline_packets.size() && inline_packets[build_inline_next].frame == frame
+        && inline_packets[build_inline_next].position == build_position) begin
+      next_build_valid = 1'b1;
+      next_build_data = inline_packets[build_inline_next].data;
+      next_build_user = {1'b1, 1'(next_random())};
+      next_build_last = 1'(next_random());
+      build_inline_next++;
+      return 0;
+    end
+    if (chance(build_gap_percent) || (beat_lag_mode && build_sent - apply_sent >= beat_ahead_rows * 64)) begin
+      build_idle();
+      return 0;
+    end
+    row = build_position / 64;
+    beat = build_position % 64;
+    defect = frame_defect[frame];
+    next_build_valid = 1'b1;
+    next_build_user = {1'b0, frame_sof[frame] && build_position == 0};
+    next_build_last = (beat == 63);
+    if (defect == DEFECT_NO_TLAST && row == frame_defect_row[frame] && beat == 63)
+      next_build_last = 1'b0;
+    if (defect == DEFECT_SHORT_ROW && row == frame_defect_row[frame] && beat == frame_defect_beat[frame])
+      next_build_last = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      int ref_pixel;
+      int test_pixel;
+      gen_pixel(frame_pattern[frame], frame_seed[frame], lane, row, beat, ref_pixel, test_pixel);
+      next_build_data[16 * lane +: 16] = {8'(test_pixel), 8'(ref_pixel)};
+    end
+    if (next_build_user[0])
+      frame_sof_edge[frame] = now;
+    if (build_first_edge < 0)
+      build_first_edge = now;
+    build_last_edge = now;
+    build_sent++;
+    if (defect == DEFECT_SHORT_ROW && row == frame_defect_row[frame] && beat == frame_defect_beat[frame])
+      build_position = (row + 1) * 64;
+    else
+      build_position++;
+    return build_position >= frame_beats[frame];
+  endfunction
+
+  function automatic void apply_reset_abort();
+    if (apply_active) begin
+      apply_active = 0;
+      apply_index++;
+    end
+  endfunction
+
+  function automatic void build_step();
+    build_idle();
+    while (command_index < build_program.size()) begin
+      command_t command;
+      command = build_program[command_index];
+      case (command.kind)
+        CMD_FRAME: begin
+          if (!command_active) begin
+            command_active = 1;
+            build_position = 0;
+            while (build_inline_next < inline_packets.size() && inline_packets[build_inline_next].frame < command.frame)
+              build_inline_next++;
+          end
+          if (build_frame_beat(command.frame)) begin
+            command_active = 0;
+            command_index++;
+          end
+          return;
+        end
+        CMD_PACKET: begin
+          next_build_valid = 1'b1;
+          next_build_data = command.data;
+          next_build_user = {1'b1, 1'(next_random())};
+          next_build_last = 1'(next_random());
+          command_index++;
+          return;
+        end
+        CMD_IDLE: begin
+          if (!command_active) begin
+            command_active = 1;
+            command_count = command.value;
+          end
+          if (command_count == 0) begin
+            command_active = 0;
+            command_index++;
+          end
+          else begin
+            command_count--;
+            return;
+          end
+        end
+        CMD_IDLE_AFTER_SOF: begin
+          if (frame_sof_edge[command.frame] >= 0 && now >= frame_sof_edge[command.frame] + command.value)
+            command_index++;
+          else
+            return;
+        end
+        CMD_RESET: begin
+          if (!command_active) begin
+            command_active = 1;
+            command_count = command.value;
+            rst_n = 1'b0;
+            reset_count++;
+            model_error_seen |= model.error_flags;
+            model.reset();
+            apply_reset_abort();
+          end
+          if (command_count == 0) begin
+            command_active = 0;
+            command_index++;
+            rst_n = 1'b1;
+            release_edge = now;
+          end
+          else begin
+            command_count--;
+            return;
+          end
+        end
+        CMD_JUNK: begin
+          if (ready_seen) begin
+            junk_mode = 0;
+            command_index++;
+          end
+          else begin
+            junk_mode = 1;
+            junk_beats();
+            return;
+          end
+        end
+        CMD_STATUS: begin
+          if (stat_error !== 4'(command.value))
+            fail($sformatf("stat_error %b, expected %b", stat_error, 4'(command.value)));
+          if (model.error_flags != command.value)
+            fail($sformatf("bench model flags %b, expected %b", 4'(model.error_flags), 4'(command.value)));
+          command_index++;
+        end
+        CMD_WAIT_APPLY: begin
+          if (apply_index >= command.value && !apply_active)
+            command_index++;
+          else
+            return;
+        end
+        CMD_REFUSE: begin
+          model.refuse_tables = command.value[0];
+          command_index++;
+        end
+        default: command_index++;
+      endcase
+    end
+    build_done = 1;
+  endfunction
+
+  function automatic void apply_step();
+    apply_frame_t frame;
+    int row;
+    int beat;
+    if (junk_mode)
+      return;
+    apply_idle();
+    if (!rst_n || !ready_seen)
+      return;
+    if (!apply_active) begin
+      while (apply_index < apply_program.size() && apply_program[apply_index].epoch < reset_count)
+        apply_index++;
+      if (apply_index >= apply_program.size())
+        return;
+      frame = apply_program[apply_index];
+      if (frame.epoch > reset_count)
+        return;
+      if (frame.frame >= 0) begin
+        if (frame_sof_edge[frame.frame] < 0 || now < frame_sof_edge[frame.frame] + frame.lag_rows * 64)
+          return;
+      end
+      else if (now < apply_last_end + frame.delay)
+        return;
+      apply_active = 1;
+      apply_sent_in_frame = 0;
+    end
+    frame = apply_program[apply_index];
+    if (chance(apply_gap_percent))
+      return;
+    if (beat_lag_mode && !build_done && apply_sent + beat_lag_rows * 64 > build_sent)
+      return;
+    row = apply_sent_in_frame / 64;
+    beat = apply_sent_in_frame % 64;
+    next_apply_valid = 1'b1;
+    next_apply_user = frame.sof && apply_sent_in_frame == 0;
+    next_apply_last = (beat == 63) ^ (apply_sent_in_frame == frame.wrong_tlast);
+    for (int lane = 0; lane < 4; lane++) begin
+      int ref_pixel;
+      int test_pixel;
+      gen_pixel(frame.pattern, frame.seed, lane, row, beat, ref_pixel, test_pixel);
+      next_apply_data[8 * lane +: 8] = 8'(test_pixel);
+    end
+    apply_sent++;
+    apply_sent_in_frame++;
+    if (apply_sent_in_frame == frame.beats) begin
+      apply_active = 0;
+      apply_index++;
+      apply_last_end = now;
+    end
+  endfunction
+
+  // RUNS
+  localparam int TILE = 4096;
+
+  function automatic void start_run();
+    add_command(CMD_RESET, -1, 5, '0);
+    program_epoch = 1;
+  endfunction
+
+  function automatic void reset_in_run(input int cycles);
+    add_command(CMD_RESET, -1, cycles, '0);
+    program_epoch++;
+  endfunction
+
+  function automatic void wait_ready();
+    add_command(CMD_JUNK, -1, 0, '0);
+  endfunction
+
+  function automatic void check_status(input int bits);
+    add_command(CMD_STATUS, -1, bits, '0);
+  endfunction
+
+  function automatic void wait_apply(input int frames);
+    add_command(CMD_WAIT_APPLY, -1, frames, '0);
+  endfunction
+
+  function automatic void refuse(input bit value);
+    add_command(CMD_REFUSE, -1, int'(value), '0);
+  endfunction
+
+  // Two back-to-back frames of three tile rows with a lag of 160 rows.
+  function automatic void run_workload();
+    int first;
+    int second;
+    start_run();
+    wait_ready();
+    send_packet(3, 3);
+    idle(8);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 1, 3 * 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 2, 3 * 64);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, 160, 3 * 64);
+    apply_paired(second, 160, 3 * 64);
+    expected_error = 0;
+    cycle_limit = 50000;
+  endfunction
+
+  // Flat runs across tile-row and frame boundaries, where the last pixel of one
+  // tile row and the first of the next share histogram word 198.
+  function automatic void run_forward();
+    int first;
+    int second;
+    start_run();
+    wait_ready();
+    send_packet(3, 3);
+    idle(4);
+    first = add_frame(PATTERN_FORWARD, seed * 32 + 2, 3 * 64);
+    second = add_frame(PATTERN_FORWARD, seed * 32 + 5, 64);
+    send_inline_packet(first, 150, 10, 3, 1);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, 128, 3 * 64);
+    apply_paired(second, 128, 64);
+    expected_error = 0;
+    cycle_limit = 35000;
+  endfunction
+
+  function automatic void run_frames(input int lag_rows);
+    int first;
+    int second;
+    start_run();
+    wait_ready();
+    idle(3);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 7, 4 * 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 8, 5 * 64);
+    send_inline_packet(first, 200, 17, 3, 5);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, lag_rows, 4 * 64);
+    apply_paired(second, lag_rows, 5 * 64);
+    expected_error = 0;
+    cycle_limit = 9 * TILE + lag_rows * 64 + 3000;
+  endfunction
+
+  // Reset in the middle of both streams; the apply stream starts its next frame
+  // first, so that frame is unpaired.
+  function automatic void run_reset();
+    int first;
+    int second;
+    int third;
+    int fourth;
+    start_run();
+    wait_ready();
+    send_packet(3, 2);
+    idle(2);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 3, 2 * 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 4, 60);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, 160, 2 * 64);
+    apply_program[apply_program.size() - 1].wrong_tlast = 1000;
+    apply_paired(second, 160, 2 * 64);
+    check_status(2);
+    reset_in_run(4);
+    wait_ready();
+    send_packet(3, 1);
+    idle(100);
+    apply_alone(0, 32, seed * 16 + 9);
+    third = add_frame(PATTERN_TEXTURE, seed * 16 + 10, 64);
+    fourth = add_frame(PATTERN_TEXTURE, seed * 16 + 11, 64);
+    send_frame(third);
+    send_frame(fourth);
+    apply_paired(third, 128, 64);
+    apply_paired(fourth, 128, 64);
+    expected_error = 2;
+    cycle_limit = 32000;
+  endfunction
+
+  // Packets before the first frame, inside frames and between back-to-back frames.
+  function automatic void run_config();
+    int first;
+    int second;
+    int third;
+    start_run();
+    wait_ready();
+    send_packet(1, 40);
+    send_packet(2, 32'h0003_0096);     // 150, upper bits ignored
+    send_packet(3, 32'hFFFF_FFF1);     // 1
+    idle(6);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 12, 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 13, 3 * 64);
+    third = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 64);
+    send_inline_packet(first, 20, 5, 1, 32'h0001_E064);      // 100
+    send_inline_packet(first, 40, 33, 2, 400);
+    send_inline_packet(first, 50, 63, 3, 3);
+    send_inline_packet(second, 70, 0, 1, 10);
+    send_inline_packet(second, 100, 12, 3, 32'h0000_0011);   // 1
+    send_inline_packet(second, 130, 40, 2, 60);
+    send_frame(first);
+    send_frame(second);
+    send_raw_packet({8'h5A, 8'h01, 16'h0000, 32'd4000});
+    send_raw_packet({8'hA5, 8'h07, 16'h0000, 32'd2});
+    send_packet(2, 250);
+    send_frame(third);
+    apply_paired(first, 128, 64);
+    apply_paired(second, 128, 3 * 64);
+    apply_paired(third, 128, 64);
+    expected_error = 8;
+    cycle_limit = 30000;
+  endfunction
+
+  // A short row right after a complete tile row, a dropped row and a missing
+  // start of frame, each followed by a good frame. After the last error a start
+  // of frame 1,023 cycles later must be dropped and one 1,024 cycles later taken.
+  function automatic void run_framing();
+    int short_row;
+    int good [3];
+    int dropped_row;
+    int dropped_frame;
+    int missing_sof;
+    int early;
+    start_run();
+    wait_ready();
+    send_packet(3, 2);
+    idle(2);
+    short_row = add_frame(PATTERN_TEXTURE, seed * 16 + 1, 68);
+    frame_defect[short_row] = DEFECT_SHORT_ROW;
+    frame_defect_row[short_row] = 64;
+    frame_defect_beat[short_row] = 19;
+    good[0] = add_frame(PATTERN_TEXTURE, seed * 16 + 2, 64);
+    dropped_row = add_frame(PATTERN_TEXTURE, seed * 16 + 3, 63);
+    dropped_frame = add_frame(PATTERN_TEXTURE, seed * 16 + 4, 20);
+    good[1] = add_frame(PATTERN_TEXTURE, seed * 16 + 5, 64);
+    missing_sof = add_frame(PATTERN_TEXTURE, seed * 16 + 6, 10);
+    frame_sof[missing_sof] = 0;
+    early = add_frame(PATTERN_TEXTURE, seed * 16 + 8, 1);
+    frame_beats[early] = 1;
+    good[2] = add_frame(PATTERN_TEXTURE, seed * 16 + 7, 64);
+
+    send_frame(short_row);
+    send_packet(3, 1);
+    idle(HOLDOFF + 60);
+    send_frame(good[0]);
+    send_frame(dropped_row);
+    send_frame(dropped_frame);
+    idle(HOLDOFF);
+    send_frame(good[1]);
+    send_frame(missing_sof);
+    idle(HOLDOFF - 1 - 640);
+    send_frame(early);
+    send_frame(good[2]);
+
+    apply_paired(short_row, 128, 2 * 64);
+    apply_paired(good[0], 128, 64);
+    apply_paired(dropped_row, 128, 64);
+    apply_paired(good[1], 128, 64);
+    apply_paired(good[2], 128, 64);
+    expected_error = 1;
+    cycle_limit = 40000;
+  endfunction
+
+  // Flat tiles, tiles with one valid level and tiles with none beside textured ones.
+  function automatic void run_fit();
+    int frame;
+    start_run();
+    wait_ready();
+    send_packet(1, 64);
+    send_packet(2, 200);
+    send_packet(3, 2);
+    idle(5);
+    frame = add_frame(PATTERN_FIT, seed * 16 + 3, 2 * 64);
+    send_frame(frame);
+    apply_paired(frame, 128, 2 * 64);
+    expected_error = 0;
+    cycle_limit = 20000;
+  endfunction
+
+  // Random gaps on both streams, extreme pixel values.
+  function automatic void run_bubbles();
+    int first;
+    int second;
+    start_run();
+    wait_ready();
+    send_packet(3, 2);
+    first = add_frame(PATTERN_EXTREME, seed * 16 + 5, 2 * 64);
+    second = add_frame(PATTERN_EXTREME, seed * 16 + 6, 64);
+    send_inline_packet(first, 70, 3, 3, 1);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, 0, 2 * 64);
+    apply_paired(second, 0, 64);
+    build_gap_percent = 25;
+    apply_gap_percent = 25;
+    beat_lag_mode = 1;
+    beat_lag_rows = 150;
+    beat_ahead_rows = 190;
+    expected_error = 0;
+    cycle_limit = 40000;
+  endfunction
+
+  // Frames of two tile rows with pauses of three tile rows between them.
+  function automatic void run_pause();
+    int first;
+    int second;
+    start_run();
+    wait_ready();
+    send_packet(3, 2);
+    idle(3);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 8, 2 * 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 9, 2 * 64);
+    send_frame(first);
+    idle(3 * TILE);
+    send_frame(second);
+    apply_paired(first, 128, 2 * 64);
+    apply_paired(second, 128, 2 * 64);
+    expected_error = 0;
+    cycle_limit = 42000;
+  endfunction
+
+  // A stray apply beat, an apply frame with no build frame and a build frame
+  // cut short by a framing error; tile-row numbers must carry on.
+  function automatic void run_unpaired();
+    int first;
+    int broken;
+    int last;
+    start_run();
+    wait_ready();
+    send_packet(3, 1);
+    idle(2);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 10, 64);
+    broken = add_frame(PATTERN_TEXTURE, seed * 16 + 11, 70);
+    frame_defect[broken] = DEFECT_NO_TLAST;
+    frame_defect_row[broken] = 69;
+    last = add_frame(PATTERN_TEXTURE, seed * 16 + 12, 64);
+    send_frame(first);
+    send_packet(3, 2);
+    idle_after_sof(first, 128 * 64 + TILE - 20);
+    check_status(0);
+    idle_after_sof(first, 128 * 64 + TILE + 80);
+    check_status(2);
+    idle_after_sof(first, 128 * 64 + TILE + 300);
+    send_frame(broken);
+    send_packet(3, 1);
+    idle_after_sof(broken, 2 * TILE);
+    send_frame(last);
+    apply_paired(first, 128, 64);
+    apply_alone(50, 0, seed * 16 + 13);
+    apply_program[apply_program.size() - 1].beats = 1;
+    apply_program[apply_program.size() - 1].sof = 0;
+    apply_alone(100, 64, seed * 16 + 13);
+    apply_paired(broken, 128, 2 * 64);
+    apply_program[apply_program.size() - 1].wrong_tlast = 3000;
+    apply_paired(last, 128, 64);
+    expected_error = 3;
+    cycle_limit = 40000;
+  endfunction
+
+  // Apply lagging by 40 rows: every table misses its window.
+  function automatic void run_late();
+    int late;
+    int good;
+    start_run();
+    wait_ready();
+    send_packet(3, 2);
+    idle(2);
+    late = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 2 * 64);
+    good = add_frame(PATTERN_TEXTURE, seed * 16 + 15, 64);
+    refuse(1);
+    send_frame(late);
+    apply_paired(late, 40, 2 * 64);
+    wait_apply(1);
+    idle(1500);
+    check_status(4);
+    reset_in_run(3);
+    refuse(0);
+    wait_ready();
+    send_packet(3, 1);
+    send_frame(good);
+    apply_paired(good, 128, 64);
+    expected_error = 4;
+    cycle_limit = 30000;
+  endfunction
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = mix(seed + 32'h9e3779b9);
+    if (random_state == 0)
+      random_state = 1;
+    model = new();
+    case (test_name)
+      "workload": run_workload();
+      "forward": run_forward();
+      "frames_low": run_frames(128);
+      "frames_high": run_frames(224);
+      "reset": run_reset();
+      "config": run_config();
+      "framing": run_framing();
+      "fit": run_fit();
+      "bubbles": run_bubbles();
+      "pause": run_pause();
+      "unpaired": run_unpaired();
+      "late": run_late();
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    forever begin
+      @(negedge clk);
+      now = cycle + 1;
+      if (!rst_n)
+        reset_low_edges++;
+      observe();
+      if (reset_low_edges >= 2)
+        checking = 1;
+      build_step();
+      apply_step();
+      if (rst_n && ready_seen) begin
+        model.build(now, next_build_valid, next_build_data, next_build_user, next_build_last);
+        model.apply(now, next_apply_valid, next_apply_data, next_apply_user, next_apply_last);
+      end
+      build_tvalid = next_build_valid;
+      build_tdata = next_build_data;
+      build_tuser = next_build_user;
+      build_tlast = next_build_last;
+      apply_tvalid = next_apply_valid;
+      apply_tdata = next_apply_data;
+      apply_tuser = next_apply_user;
+      apply_tlast = next_apply_last;
+      if (build_done && apply_index >= apply_program.size() && !apply_active && model.expected.size() == 0
+          && now > apply_last_end + 300)
+        break;
+      if (cycle > cycle_limit) begin
+        fail("watchdog: run did not finish");
+        break;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic finish_run();
+    real window;
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d apply beats never came out", model.expected.size()));
+    if (model.problem != "")
+      fail(model.problem);
+    if (stat_error !== 4'(model.error_flags))
+      fail($sformatf("stat_error %b, model expects %b", stat_error, 4'(model.error_flags)));
+    if ((model.error_flags | model_error_seen) != expected_error)
+      fail($sformatf("bench model flags %b, run expects %b", 4'(model.error_flags | model_error_seen),
+                     4'(expected_error)));
+    if (model.apply_beats_taken > 0) begin
+      if (latency_min != LATENCY || latency_max != LATENCY)
+        fail($sformatf("apply latency from %0d to %0d cycles", latency_min, latency_max));
+      $display("FIGURE apply_latency_cycles %0d", latency_max);
+    end
+    if (test_name == "workload") begin
+      window = real'(last_output_edge - first_output_edge + 1);
+      $display("FIGURE pixels_per_cycle %0.3f", 4.0 * real'(corrected_beats) / window);
+      window = real'(build_last_edge - build_first_edge + 1);
+      if (failures == 0)
+        $display("FIGURE pairs_per_cycle %0.3f", 4.0 * real'(model.build_pairs_taken) / window);
+      else
+        $display("FIGURE pairs_per_cycle 0.0");
+    end
+    $display("run %s seed %0d: %0d cycles, %0d build pairs, %0d apply beats, %0d of %0d pixels changed, ready after %0d cycles",
+             test_name, seed, cycle, model.build_pairs_taken, model.apply_beats_taken, model.pixels_changed,
+             4 * model.apply_beats_taken, ready_cycles_max);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d mismatches", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
