@@ -1,0 +1,128 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR
+FLOW_HOME ?= /opt/orfs/flow
+IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BUILD = $(PROJECT_DIR)/build
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all ci lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check lane-eq lane-ci clean-lane FORCE
+all: lane-place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its inputs change, so targets follow content, not dates.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(STAMP_FILES); echo '$(STAMP_TEXT)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# KIT VIEWS
+TECH_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEFS = $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+SLOW_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+KIT_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" \
+  FAST_LIB_FILES="$(FAST_LIBS)" RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl
+
+# LANE
+LANE_BUILD = $(BUILD)/glm_lane
+LANE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/,glm_pkg.sv glm_lane.sv glm_hist_fill.sv glm_hist_scan.sv \
+  glm_curve_fit.sv glm_apply.sv glm_lut_bank.sv glm_hist_ram.sv glm_lut_ram.sv glm_clock_gate.sv)
+LANE_SDC = $(PROJECT_DIR)/constraints/glm_lane.sdc
+LANE_CONFIG = $(PROJECT_DIR)/flow/glm_lane/config.mk
+LANE_DONT_USE = $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' $(LANE_CONFIG) | tr -d '\\' | sed 's/.*=//')
+LANE_NETLIST = $(LANE_BUILD)/synth/glm_lane.v
+LANE_ORFS_DIR = $(LANE_BUILD)/orfs
+LANE_RESULTS = $(LANE_ORFS_DIR)/results/ihp-sg13g2/glm_lane/base
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_CONFIG) \
+  WORK_HOME=$(LANE_ORFS_DIR) SYNTH_NETLIST_FILES=$(LANE_NETLIST)
+
+$(LANE_BUILD)/stamps/synth.sum: STAMP_FILES = $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk $(LANE_CONFIG)
+$(LANE_BUILD)/stamps/synth.sum: STAMP_TEXT = $(LANE_RTL)
+$(LANE_BUILD)/stamps/synth.sum: FORCE
+	$(update_stamp)
+
+$(LANE_BUILD)/stamps/flow.sum: STAMP_FILES = $(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/glm_lane/*) \
+  $(wildcard flow/common/*) tools/tools.mk
+$(LANE_BUILD)/stamps/flow.sum: FORCE $(LANE_NETLIST)
+	$(update_stamp)
+
+lane-synth: $(LANE_NETLIST)
+$(LANE_NETLIST): $(LANE_BUILD)/stamps/synth.sum
+	$(call synthesize,glm_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_BUILD)/synth,$(SLOW_LIBS),$(LANE_DONT_USE))
+	flow/common/cell_counts.py $@ $(SLOW_LIBS) | tee $(LANE_BUILD)/synth/cell_counts.txt
+
+lane-floorplan: $(LANE_BUILD)/glm_lane_floorplan.def
+$(LANE_BUILD)/glm_lane_floorplan.def: $(LANE_BUILD)/stamps/flow.sum
+	rm -rf $(LANE_ORFS_DIR)
+	$(LANE_ORFS) do-yosys
+	$(LANE_ORFS) do-1_synth
+	$(LANE_ORFS) do-floorplan
+	DESIGN_ODB=$(LANE_RESULTS)/2_floorplan.odb DESIGN_DEF=$@ $(PNR) flow/common/write_def.tcl
+
+lane-place: $(LANE_BUILD)/glm_lane_place.def
+$(LANE_BUILD)/glm_lane_place.def: $(LANE_BUILD)/glm_lane_floorplan.def
+	$(LANE_ORFS) do-place
+	DESIGN_ODB=$(LANE_RESULTS)/3_place.odb DESIGN_DEF=$@ $(PNR) flow/common/write_def.tcl
+	$(KIT_ENV) DESIGN_ODB=$(LANE_RESULTS)/3_place.odb DESIGN_SDC=$(LANE_RESULTS)/3_place.sdc \
+	  $(PNR) flow/common/report_timing.tcl > $(LANE_BUILD)/glm_lane_place_timing.txt
+	$(KIT_ENV) DESIGN_DEF=$@ IMAGE=$(PROJECT_DIR)/runs/glm_lane_place.png $(VIEW) flow/common/save_image.tcl
+
+# The clock tree is not part of the placement run, and only serves views with a real clock pin load.
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+$(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/glm_lane_place.def
+	$(LANE_ORFS) do-cts
+
+# CHECKS
+# A reader warning about a name that matches nothing, or an unconstrained endpoint, fails the check in either mode.
+lane-check: $(LANE_BUILD)/glm_lane_place.def
+	for mode in func shift; do \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" DESIGN_ODB=$(LANE_RESULTS)/3_place.odb DESIGN_SDC=$(LANE_SDC) CHECK_MODE=$$mode \
+	    $(PNR) flow/common/check_place.tcl > $(LANE_BUILD)/check_$$mode.log 2>&1 || { cat $(LANE_BUILD)/check_$$mode.log; exit 1; }; \
+	  if grep -E "not found|does nothing|unconstrained endpoints|FAULT" $(LANE_BUILD)/check_$$mode.log; then exit 1; fi; \
+	  grep -E "macros checked|placement faults" $(LANE_BUILD)/check_$$mode.log; \
+	done
+
+lane-eq: $(LANE_BUILD)/glm_lane_place.def
+	DESIGN_ODB=$(LANE_RESULTS)/3_place.odb DESIGN_NETLIST=$(LANE_BUILD)/glm_lane_place.v $(PNR) flow/common/write_netlist.tcl
+	$(call prove_equal,glm_lane,$(LANE_BUILD)/glm_lane_place.v,$(LANE_BUILD)/eq,$(LANE_BUILD)/synth/stages,$(SLOW_LIBS),$(LANE_RTL))
+
+lane-ci:
+	flow/ci_place_lane.sh
+
+# Other includes add their own recipes to ci with a double colon.
+ci:: lane-ci
+
+# VIEWS
+# The views come from an SDC without set_driving_cell, which would count the slow driver into every arc.
+LANE_ABSTRACT = $(LANE_BUILD)/abstract
+TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+LANE_VIEW_STAGE ?= 4_cts
+LANE_VIEW_ENV = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),CLOCK_TREE_BUILT=1)
+lane-abstract: $(LANE_ABSTRACT)/glm_lane.lef
+$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/glm_lane_place.def
+	mkdir -p $(LANE_ABSTRACT)
+	grep -v set_driving_cell $(LANE_SDC) > $(LANE_ABSTRACT)/glm_lane_views.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  LIB_FILES="$$libs" CORNER=$$corner RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl $(LANE_VIEW_ENV) \
+	    DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb DESIGN_SDC=$(LANE_ABSTRACT)/glm_lane_views.sdc \
+	    MODEL_LIB=$(LANE_ABSTRACT)/glm_lane_$$corner.lib \
+	    $(PNR) flow/common/abstract.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ABSTRACT_LEF=$@ $(PNR) flow/common/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
+
+clean-lane:
+	rm -rf $(LANE_BUILD)
+
+-include flow/glm_top/top.mk

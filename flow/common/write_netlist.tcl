@@ -1,0 +1,2 @@
+read_db $::env(DESIGN_ODB)
+write_verilog $::env(DESIGN_NETLIST)
