@@ -253,7 +253,8 @@ Start-up
 (two flip-flops). After its release each lane clears both histograms through
 both ports and writes the identity table (4 v in all three columns) into all
 three banks at once, which takes 256 cycles. ``stat_ready`` rises when all
-four lanes are done, at most 270 cycles after the release. Nothing is
+four lanes are done, 261 cycles after the release (exactly, as the interface
+specification states). Nothing is
 accepted while it is low.
 
 Timing and sizes
