@@ -19,3 +19,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow; the RTL ties the top's own scan outputs low"
+
+[[macro]]
+name = "glm_lane"
+lef = "build/glm_lane/abstract/glm_lane.lef"
+gds = "build/glm_lane/final/glm_lane.gds"
+lib = { slow = "build/glm_lane/abstract/glm_lane_slow.lib", typical = "build/glm_lane/abstract/glm_lane_typ.lib", fast = "build/glm_lane/abstract/glm_lane_fast.lib" }
