@@ -1,0 +1,44 @@
+# OWN SIGN-OFF CHECKS
+# These read signoff's output folders of both levels, so run them after 'signoff run' of the lane and the top.
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+IHP_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECKS = $(PROJECT_DIR)/signoff/scripts
+CHECKS_BUILD = $(BUILD)/checks
+CHECKS_THREADS ?= 2
+CHECKS_OPENROAD ?= openroad
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/glm_top
+SIGNOFF_LANE_DIR ?= $(BUILD)/signoff/glm_lane
+UTIL_FLOORPLAN ?= $(BUILD)/glm_lane/glm_lane_floorplan.def
+LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
+SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: check-flat-timing check-clock-tree check-ir-em check-utilization check-scripts-selftest signoff-checks
+
+check-flat-timing:
+	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
+	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh flat_timing
+
+check-clock-tree:
+	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/clock_tree \
+	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh clock_tree
+
+# The top's layout holds the lanes as blocks, so their view gives the shapes of its supply pins there.
+check-ir-em:
+	python3 $(CHECKS)/ir_em.py --top $(SIGNOFF_TOP_DIR) --lane $(SIGNOFF_LANE_DIR) --out $(CHECKS_BUILD)/ir_em \
+	  --tech-lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(SRAM_LEFS) $(wildcard $(LANE_VIEW_LEF)))
+
+check-utilization:
+	mkdir -p $(CHECKS_BUILD)
+	UTIL_DEF=$(UTIL_FLOORPLAN) \
+	  UTIL_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS)/utilization.tcl \
+	  2>&1 | grep -v '^\[INFO' | tee $(CHECKS_BUILD)/utilization.log
+	tail -n 1 $(CHECKS_BUILD)/utilization.log | grep -q '^PASS'
+
+check-scripts-selftest:
+	SELFTEST_OUT=$(CHECKS_BUILD)/selftest OPENROAD=$(CHECKS_OPENROAD) $(CHECKS)/selftest.sh
+
+signoff-checks: check-utilization check-flat-timing check-clock-tree check-ir-em
