@@ -62,7 +62,8 @@
   "model": "model/glm_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "glm_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -187,8 +187,8 @@ Status
      - a bad configuration packet
 
 ``stat_ready`` is low during reset and initialization, and high after it. If
-``rst_n`` is first sampled high at rising edge r, ``stat_ready`` is high from
-edge r + 261 on. The first two edges pass through the reset synchronizer, 256
+``rst_n`` is first sampled high at rising edge r, ``stat_ready`` rises after
+edge r + 260, so it is first sampled high at edge r + 261. The first two edges pass through the reset synchronizer, 256
 load the tables, and the rest are the lanes' and the top's status registers.
 ``stat_error`` and ``corr_tvalid`` are low during reset.
 

@@ -5,7 +5,7 @@ module glm_tb;
 
   localparam int LATENCY = 10;
   localparam int LATENCY_GIVE_UP = 24;    // cycles before an expected beat counts as lost
-  localparam int READY_LIMIT = 270;
+  localparam int READY_EDGES = 261;      // from the first edge that samples rst_n high
   localparam int HOLDOFF = 1024;
   localparam int REPORT_LIMIT = 20;
 
@@ -281,17 +281,20 @@ module glm_tb;
       return;
 
     // ready and status
+    // Both edges count as sampling edges, as the apply latency does: rst_n is
+    // first seen high at release_edge and stat_ready at release_edge + 261.
     if (!ready_seen) begin
       if (stat_ready === 1'b1) begin
         ready_seen = 1;
         if (now - release_edge > ready_cycles_max)
           ready_cycles_max = now - release_edge;
-        if (now - release_edge > READY_LIMIT)
-          fail($sformatf("stat_ready rose %0d cycles after reset release", now - release_edge));
+        if (now - release_edge != READY_EDGES)
+          fail($sformatf("stat_ready first sampled high %0d edges after reset release, not %0d",
+                         now - release_edge, READY_EDGES));
       end
       else if (stat_ready !== 1'b0)
         fail("stat_ready unknown");
-      else if (now - release_edge == READY_LIMIT + 1)
+      else if (now - release_edge == READY_EDGES)
         fail("stat_ready still low");
     end
     else if (stat_ready !== 1'b1)
@@ -796,20 +799,29 @@ module glm_tb;
     cycle_limit = 40000;
   endfunction
 
-  // Flat tiles, tiles with one valid level and tiles with none beside textured ones.
+  // Flat tiles, tiles with one valid level and tiles with none beside textured
+  // ones, then spreads of 200, 201 and 202 against a limit of 200. The next
+  // frame raises the limit to 202 and starts as the last tile row is scanned,
+  // which must still use 200.
   function automatic void run_fit();
     int frame;
+    int raised;
     start_run();
     wait_ready();
     send_packet(1, 64);
     send_packet(2, 200);
-    send_packet(3, 2);
+    send_packet(3, 3);
     idle(5);
-    frame = add_frame(PATTERN_FIT, seed * 16 + 3, 2 * 64);
+    frame = add_frame(PATTERN_FIT, seed * 16 + 3, 3 * 64);
+    raised = add_frame(PATTERN_SPREAD, seed * 16 + 4, 64);
+    send_inline_packet(frame, 150, 7, 2, 202);
+    send_inline_packet(frame, 160, 0, 3, 1);
     send_frame(frame);
-    apply_paired(frame, 128, 2 * 64);
+    send_frame(raised);
+    apply_paired(frame, 128, 3 * 64);
+    apply_paired(raised, 128, 64);
     expected_error = 0;
-    cycle_limit = 20000;
+    cycle_limit = 32000;
   endfunction
 
   // Random gaps on both streams, extreme pixel values.
@@ -855,11 +867,15 @@ module glm_tb;
   endfunction
 
   // A stray apply beat, an apply frame with no build frame and a build frame
-  // cut short by a framing error; tile-row numbers must carry on.
+  // cut short by a framing error; tile-row numbers must carry on. Frames that
+  // fail on their first beat then take the count past 128, where a frame of
+  // three tile rows fails in its third.
   function automatic void run_unpaired();
     int first;
     int broken;
     int last;
+    int skipped [9];
+    int far;
     start_run();
     wait_ready();
     send_packet(3, 1);
@@ -888,23 +904,51 @@ module glm_tb;
     apply_paired(broken, 128, 2 * 64);
     apply_program[apply_program.size() - 1].wrong_tlast = 3000;
     apply_paired(last, 128, 64);
+
+    // tile rows 4 to 132 skipped
+    // The last skipped frame has one tile row, because its apply frame is cut
+    // short after one beat and table 133 may only be written once that frame
+    // is done with table 130.
+    wait_apply(5);
+    send_packet(3, 0);
+    for (int i = 0; i < 9; i++) begin
+      if (i == 8)
+        send_packet(3, 1);
+      skipped[i] = add_frame(PATTERN_TEXTURE, seed * 16 + 20 + i, 1);
+      frame_defect[skipped[i]] = DEFECT_SHORT_ROW;
+      frame_defect_row[skipped[i]] = 0;
+      frame_defect_beat[skipped[i]] = 0;
+      send_frame(skipped[i]);
+      idle(HOLDOFF);
+      apply_paired(skipped[i], 1, 1);
+      apply_program[apply_program.size() - 1].beats = 1;
+    end
+
+    send_packet(3, 3);
+    far = add_frame(PATTERN_TEXTURE, seed * 16 + 30, 2 * 64 + 11);
+    frame_defect[far] = DEFECT_SHORT_ROW;
+    frame_defect_row[far] = 2 * 64 + 10;
+    frame_defect_beat[far] = 30;
+    send_frame(far);
+    apply_paired(far, 128, 3 * 64);
     expected_error = 3;
-    cycle_limit = 40000;
+    cycle_limit = 70000;
   endfunction
 
-  // Apply lagging by 40 rows: every table misses its window.
+  // Apply lagging by 40 rows: every table misses its window, so all three banks
+  // are read with the identity tables of the start-up.
   function automatic void run_late();
     int late;
     int good;
     start_run();
     wait_ready();
-    send_packet(3, 2);
+    send_packet(3, 3);
     idle(2);
-    late = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 2 * 64);
+    late = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 3 * 64);
     good = add_frame(PATTERN_TEXTURE, seed * 16 + 15, 64);
     refuse(1);
     send_frame(late);
-    apply_paired(late, 40, 2 * 64);
+    apply_paired(late, 40, 3 * 64);
     wait_apply(1);
     idle(1500);
     check_status(4);
@@ -915,7 +959,7 @@ module glm_tb;
     send_frame(good);
     apply_paired(good, 128, 64);
     expected_error = 4;
-    cycle_limit = 30000;
+    cycle_limit = 36000;
   endfunction
 
   // MAIN

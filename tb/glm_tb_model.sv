@@ -66,6 +66,7 @@ package glm_tb_model;
   localparam int PATTERN_FORWARD = 1;
   localparam int PATTERN_FIT = 2;
   localparam int PATTERN_EXTREME = 3;
+  localparam int PATTERN_SPREAD = 4;
 
   // Test pixel follows a smooth curve of its own in every tile, with sparse dark
   // levels and two noisy bands so that fits reject by count and by spread.
@@ -100,11 +101,48 @@ package glm_tb_model;
   localparam int TILE_ONE_BIN = 2;
   localparam int TILE_SINGLE_VALID = 3;
   localparam int TILE_NONE_VALID = 4;
+  localparam int TILE_SPREAD = 5;
 
   function automatic int fit_tile_kind(input int tile_row, input int lane);
     int kinds_even [4] = '{TILE_ONE_LEVEL, TILE_TEXTURE, TILE_SINGLE_VALID, TILE_NONE_VALID};
     int kinds_odd [4] = '{TILE_TEXTURE, TILE_NONE_VALID, TILE_ONE_BIN, TILE_SINGLE_VALID};
+    if (tile_row == 2)
+      return TILE_SPREAD;
     return (tile_row % 2 == 0) ? kinds_even[lane] : kinds_odd[lane];
+  endfunction
+
+  // Spread tile: levels 6, 14 and 22 (plus the lane number) get 67 samples in
+  // test levels r - 4, r - 3 and r + 3, which puts P75 - P25 at 201, 202 and
+  // 200 and their own offset near +84. Every other level has test = ref, so a
+  // rejected level is filled with an offset near 0.
+  function automatic void spread_pixel(input int lane, input int position, input int unsigned h,
+                                       output int ref_pixel, output int test_pixel);
+    int counts [3][2] = '{'{11, 28}, '{12, 25}, '{10, 28}};
+    int group;
+    int level;
+    int sample;
+    int bin;
+    group = position / 67;
+    if (group < 3) begin
+      level = 6 + 8 * group + lane;
+      sample = position % 67;
+      if (sample < counts[group][0])
+        bin = level - 4;
+      else if (sample < counts[group][1])
+        bin = level - 3;
+      else
+        bin = level + 3;
+      ref_pixel = 8 * level + int'(h & 7);
+      test_pixel = 8 * bin + int'((h >> 3) & 7);
+    end
+    else begin
+      level = (position - 201) % 29;
+      for (int g = 0; g < 3; g++)
+        if (level >= 6 + 8 * g + lane)
+          level++;
+      ref_pixel = 8 * level + int'(h & 7);
+      test_pixel = ref_pixel;
+    end
   endfunction
 
   function automatic void gen_pixel(input int pattern, input int unsigned seed, input int lane, input int row,
@@ -165,9 +203,11 @@ package glm_tb_model;
             ref_pixel = h & 255;
             test_pixel = (h >> 16) & 255;
           end
+          TILE_SPREAD: spread_pixel(lane, y * 64 + col, h, ref_pixel, test_pixel);
           default: ;
         endcase
       end
+      PATTERN_SPREAD: spread_pixel(lane, y * 64 + col, h, ref_pixel, test_pixel);
       PATTERN_EXTREME: begin
         if (((h >> 24) & 15) == 0)
           ref_pixel = ((h >> 28) & 1) != 0 ? 255 : 0;

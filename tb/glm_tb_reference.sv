@@ -7,7 +7,7 @@ class glm_tb_reference;
   localparam int MAX_SPREAD_RESET = 320;
   localparam int FRAME_HEIGHT_RESET = 4;
   localparam int HOLDOFF = 1024;
-  localparam int MAX_TILE_ROWS = 64;
+  localparam int MAX_TILE_ROWS = 256;     // the design counts tile rows in 8 bits
 
   typedef struct {
     int          edge_taken;
