@@ -366,8 +366,14 @@ module glm_stream_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       app_valid <= 1'b0;
+      app_first <= 1'b0;
+      app_last <= 1'b0;
     end else begin
       app_valid <= apply_pixel;
+      if (apply_pixel) begin
+        app_first <= apply_in_user;
+        app_last <= apply_in_last;
+      end
     end
   end
 
@@ -379,8 +385,6 @@ module glm_stream_in (
       app_bank_hi <= (lower_half | first_tile) ? apply_bank_now : bank_before;
       app_bank_lo <= (lower_half & ~last_tile) ? bank_after : apply_bank_now;
       app_bypass <= ~paired_now | (lower_tile >= done_live);
-      app_first <= apply_in_user;
-      app_last <= apply_in_last;
     end
   end
 
