@@ -33,18 +33,19 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 # The lane's track plan, so that the lanes' pins land on the top's tracks.
 export MAKE_TRACKS = $(GLM_ROOT)/flow/glm_lane/tracks.tcl
 # The outline follows the lane's size. Across: a 120 um spine, the lane and
-# a 40 um strip. Up: 35 um at each short edge for the tap bars, four lanes,
-# two 40 um channels and a 350 um band. The ring sits between core and die.
+# a 40 um strip. Up: 52 um at each short edge for the tap bars and the drop
+# of the trunks under the inner bar, four lanes, two 40 um channels and a
+# 350 um band. The ring sits between core and die.
 LANE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/glm_lane.lef 2>/dev/null),1200 1200)
-DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{printf "%.2f %.2f", 120.48 + $$1 + 40.8, 70 + 4 * $$2 + 80 + 350}')
+DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{printf "%.2f %.2f", 120.48 + $$1 + 40.8, 104 + 4 * $$2 + 80 + 350}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
-export CORE_AREA = 40.32 35.0 $(shell echo $(DIE_SIZE) | awk '{printf "%.2f %.2f", $$1 - 40.8, $$2 - 35}')
+export CORE_AREA = 40.32 52.0 $(shell echo $(DIE_SIZE) | awk '{printf "%.2f %.2f", $$1 - 40.8, $$2 - 52}')
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/taps.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/trunks.tcl
 
 # SCAN
 # Chains 0 to 15 pass through the lanes in the RTL. The top's own flops make
@@ -54,6 +55,10 @@ export POST_FLOORPLAN_TCL = $(GLM_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(GLM_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_IN_PORTS = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUT_PORTS = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+
+# The synchronizer's second stage resets the whole unit. Scanned, it would
+# reset every chain in the middle of a shift, so both stages stay plain flops.
+export SCAN_SKIP_INSTANCES = u_reset_sync.*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -66,3 +71,18 @@ export DONT_BUFFER_PORTS = 0
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+
+# CLOCK TREE AND REPAIR
+# Leaves take at most the fanout limit of 8. The lanes' clock pins carry their
+# own insertion delay, so the tree delays the top's flops to the lanes' flops.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/lane_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
