@@ -44,7 +44,18 @@
     "seconds": 40,
     "instance": "dut.u_lane1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=frames_low",
+      "+test=frames_high",
+      "+test=reset",
+      "+test=config",
+      "+test=framing",
+      "+test=fit",
+      "+test=bubbles +seed=3",
+      "+test=pause",
+      "+test=unpaired",
+      "+test=late"
     ],
     "timescale": "1ns/1ps"
   },
