@@ -8,7 +8,7 @@ BUILD = $(PROJECT_DIR)/build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check lane-eq lane-ci clean-lane FORCE
+.PHONY: all ci lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-check lane-eq lane-ci clean-lane FORCE
 all: lane-place
 
 # CONTENT STAMPS
@@ -76,10 +76,33 @@ $(LANE_BUILD)/glm_lane_place.def: $(LANE_BUILD)/glm_lane_floorplan.def
 	  $(PNR) flow/common/report_timing.tcl > $(LANE_BUILD)/glm_lane_place_timing.txt
 	$(KIT_ENV) DESIGN_DEF=$@ IMAGE=$(PROJECT_DIR)/runs/glm_lane_place.png $(VIEW) flow/common/save_image.tcl
 
-# The clock tree is not part of the placement run, and only serves views with a real clock pin load.
+# CLOCK TREE, ROUTING AND FINISH
+LANE_SLOW_ENV = LIB_FILES="$(SLOW_LIBS)" CORNER=slow RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl DESIGN_SDC=$(LANE_SDC)
+
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/glm_lane_place.def
 	$(LANE_ORFS) do-cts
+	$(LANE_SLOW_ENV) DESIGN_ODB=$@ $(PNR) flow/common/report_clock.tcl > $(LANE_BUILD)/glm_lane_cts_clock.txt
+	$(KIT_ENV) DESIGN_ODB=$@ DESIGN_SDC=$(LANE_RESULTS)/4_cts.sdc \
+	  $(PNR) flow/common/report_timing.tcl > $(LANE_BUILD)/glm_lane_cts_timing.txt
+	grep -E "^corner|skew over" $(LANE_BUILD)/glm_lane_cts_clock.txt
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_ORFS) do-route
+
+# The final DEF is written before extraction, and the GDS is streamed from it.
+lane-final: $(LANE_RESULTS)/6_final.gds
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(LANE_ORFS) do-finish
+	$(LANE_ORFS) do-gds
+	$(LANE_SLOW_ENV) DESIGN_ODB=$(LANE_RESULTS)/6_final.odb DESIGN_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  $(PNR) flow/common/report_clock.tcl > $(LANE_BUILD)/glm_lane_final_clock.txt
+	$(KIT_ENV) DESIGN_ODB=$(LANE_RESULTS)/6_final.odb DESIGN_SDC=$(LANE_RESULTS)/6_final.sdc \
+	  DESIGN_SPEF=$(LANE_RESULTS)/6_final.spef $(PNR) flow/common/report_timing.tcl > $(LANE_BUILD)/glm_lane_final_timing.txt
+	$(KIT_ENV) DESIGN_DEF=$(LANE_RESULTS)/6_final.def IMAGE=$(PROJECT_DIR)/runs/glm_lane_route.png IMAGE_WIDTH=440 \
+	  $(VIEW) flow/common/save_image.tcl
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef: $(LANE_RESULTS)/6_final.gds
 
 # CHECKS
 # A reader warning about a name that matches nothing, or an unconstrained endpoint, fails the check in either mode.
@@ -107,10 +130,11 @@ LANE_ABSTRACT = $(LANE_BUILD)/abstract
 TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-LANE_VIEW_STAGE ?= 4_cts
-LANE_VIEW_ENV = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),CLOCK_TREE_BUILT=1)
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_ENV = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),,CLOCK_TREE_BUILT=1) \
+  $(if $(filter 6_final,$(LANE_VIEW_STAGE)),DESIGN_SPEF=$(LANE_RESULTS)/6_final.spef)
 lane-abstract: $(LANE_ABSTRACT)/glm_lane.lef
-$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/glm_lane_place.def
+$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_SDC) > $(LANE_ABSTRACT)/glm_lane_views.sdc
 	for corner in slow typ fast; do \

@@ -2,9 +2,9 @@ include = "signoff/glm_lane.limits.toml"
 design = "designs/glm_lane.json"
 
 [files]
-synth = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/1_2_yosys.v"
-def = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/6_final.def"
-gds = "build/glm_lane/results/ihp-sg13g2/glm_lane/base/6_final.gds"
+synth = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/1_2_yosys.v"
+def = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.def"
+gds = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +38,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["bld_ref[0]", "bld_ref[1]", "bld_ref[2]", "bld_test[0]", "bld_test[1]", "bld_test[2]"]
+reason = "with 32 reference levels a bin is (ref * 32) >> 8 by test >> 3, so the three low bits of both pixels select nothing (specification, Histogram)"

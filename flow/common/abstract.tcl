@@ -12,7 +12,11 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {[info exists ::env(DESIGN_SPEF)]} {
+  read_spef $::env(DESIGN_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set cell [[ord::get_db_block] getName]

@@ -13,10 +13,14 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {[info exists ::env(DESIGN_SPEF)]} {
+  read_spef $::env(DESIGN_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SETUP
-# Setup is worst at the slow corner and hold at the fast one, so the summary needs no corner.
+# Setup binds at the slow corner, so the path lists take that one.
 puts "setup"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -24,10 +28,14 @@ report_checks -path_delay max -corner slow -group_path_count 25 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 
 # HOLD
+# Both corners are listed, since the memories' hold times do not scale with the cells' between corners.
 puts "hold"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
+foreach corner {slow fast} {
+  puts "hold at $corner"
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 3
+}
 
 # CHECKS
 report_check_types -max_slew -max_capacitance -max_fanout -violators

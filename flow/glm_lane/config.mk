@@ -34,8 +34,9 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1240.32 1209.6
-export CORE_AREA = 9.6 7.56 1230.72 1202.04
+# 281 rows put the cells after scan swap and the macros at 53% of the core.
+export DIE_AREA = 0 0 1240.32 1077.30
+export CORE_AREA = 9.6 7.56 1230.72 1069.74
 export MAKE_TRACKS = $(LANE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LANE_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
@@ -60,9 +61,12 @@ export IO_PLACER_V = Metal2
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+# The fanout limit of 8 binds the leaves, and the skew bound keeps the tree from spending skew on timing.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/port_diodes.tcl
