@@ -41,6 +41,16 @@ curve points. It is a constant of the shared package ``glm_pkg``. The
 requirements accept 24 to 32.
 The histogram always has 32 test levels and needs 16 N words of the 512.
 
+We set N = 32. The plan estimated 15,000 cells a lane and 13,000 of the top's
+own, about 73,000 placed in all. The first synthesis at N = 32 gave 10,426
+cells a lane and 10,935 of the top's own, and the routed lane holds 13,144
+placed cells with its clock tree, hold and repair buffers. N is already at
+the top of the accepted range, so the unit is smaller than planned rather than
+padded. The planned size is now about 13,100 placed cells a lane and about
+14,000 of the top's own, about 66,500 in all. The difference comes from the
+estimate, which counted a wider datapath in the percentile scan and the curve
+fit than the sequential dividers and the single multiplier need.
+
 Numbers
 -------
 
@@ -281,7 +291,10 @@ Floorplan
 
 The outline is about 1:4 with lanes 0 to 3 stacked from north to south.
 
-- Lane: about 1,200 um by 1,200 um at 53% utilization. The two histogram macros
+- Lane: 1,240.32 um by 1,077.30 um, which gives 53% utilization at the
+  floorplan (cells after the scan swap and macros over the core). The width
+  follows from the macro rows, 685.5 um and 416.6 um with a 108 um gap, and the
+  height from the cell area. The two histogram macros
   sit in the north-west corner, one above the other, pin edges facing a shared
   channel of about 100 um that holds the fill and scan logic. The three table
   macros sit in the north-east corner, two facing a shared channel and the
