@@ -47,9 +47,7 @@ cells a lane and 10,935 of the top's own, and the routed lane holds 13,144
 placed cells with its clock tree, hold and repair buffers. N is already at
 the top of the accepted range, so the unit is smaller than planned rather than
 padded. The planned size is now about 13,100 placed cells a lane and about
-14,000 of the top's own, about 66,500 in all. The difference comes from the
-estimate, which counted a wider datapath in the percentile scan and the curve
-fit than the sequential dividers and the single multiplier need.
+14,000 of the top's own, about 66,500 in all.
 
 Numbers
 -------
