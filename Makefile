@@ -121,8 +121,9 @@ lane-eq: $(LANE_BUILD)/glm_lane_place.def
 lane-ci:
 	flow/ci_place_lane.sh
 
-# Other includes add their own recipes to ci with a double colon.
-ci:: lane-ci
+# The CI steps and their order live in one script, which prints a pass count.
+ci::
+	tests/ci.sh
 
 # VIEWS
 # The views come from an SDC without set_driving_cell, which would count the slow driver into every arc.
@@ -150,3 +151,14 @@ clean-lane:
 	rm -rf $(LANE_BUILD)
 
 -include flow/glm_top/top.mk
+include signoff/scripts/checks.mk
+include tests/scan/scan.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks.
+.PHONY: signoff views
+signoff: lane-final lane-abstract top-final
+	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
+	signoff run signoff/glm_top.toml --out build/signoff/glm_top
+	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x
+
