@@ -84,22 +84,25 @@ covers it. A second review of the plan added rows S1 to S5.
        trunks do not fit beside them.
      - The top's logic moves to a band of about 350 um between lanes 1 and 2.
        The spine carries only buses.
-     - first top floorplan and global route (run record)
+     - top runs 1 and 2 (run record Top grid and routing): overflow 530 in
+       the spine, then 0 with the Metal2 and Metal3 adjustments
    * - R9
      - medium
      - A 140 um TopMetal1 trunk at 140 mW drops 0.94% by itself and leaves
        almost nothing of the top's share for taps and vias.
      - Trunks sized for about 0.75% (about 220 um a rail at 170 mW), under
        the five taps, with tap via arrays of several tens of cuts.
-     - the top's first IR run fed at the five taps, and the project's own
-       drop and current density script at 1.25 times the workload
+     - top runs 4 and 5 fed only at the five taps (run record Top grid and
+       routing), and the project's own drop and current density script at
+       1.25 times the workload
    * - R10
      - medium
      - A lane of 1,150 um leaves 48 um between the macro groups for about 170
        signals, six SRAM clock pins and their hold cells.
      - The lane is about 1,200 um wide with a gap of about 100 um. Bank and
        column selection sit in the table channel.
-     - the lane's first global route (run record)
+     - lane run 1: overflow 0 after global route, tightest gcell 89% beside
+       the table macros
    * - R11
      - medium
      - A 0.25 ns SRAM clock advance takes a third of the skew limit, and
@@ -107,7 +110,8 @@ covers it. A second review of the plan added rows S1 to S5.
        corner.
      - At most 0.1 ns of advance, the skew shares of the specification, and
        hold delays on about 240 SRAM inputs a lane.
-     - the lane's clock tree and hold repair at both corners, and the
+     - lane run 2 and its sign-off: SRAM clocks 0.05 to 0.07 ns early, skew
+       0.107 ns, hold +0.051 ns at the fast corner with 220 hold cells; the
        project's own flat insertion and skew script
    * - S1
      - medium

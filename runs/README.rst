@@ -1,0 +1,130 @@
+Runs
+====
+
+One row per flow run that reached a new stage or decided something. Setup WNS
+and TNS are at the slow corner, hold is the worst of the slow and fast
+corners, and all figures are in ns unless noted. Overflow is global-route
+overflow after the router's last pass, DRC the detailed router's count. Area
+is the standard-cell area (macros and lanes aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane
+     - first placement, free port registers
+     - detailed placement
+     - +0.425
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 183,750
+   * - lane
+     - port registers pinned at the edge
+     - detailed placement
+     - +0.091
+     - 0
+     - -0.217 (ideal clock)
+     - n/a
+     - n/a
+     - 183,750
+   * - lane
+     - 1: 53% outline, clock tree, hold repair
+     - GDS
+     - +0.75
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 239,254
+   * - lane
+     - 2: port antenna diodes before global route
+     - GDS, sign-off
+     - +0.746
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 239,920
+   * - top
+     - 0: placement on the first lane views
+     - detailed placement
+     - +1.083
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 286,620 (synthesis)
+   * - top
+     - 1: lanes at 1077.3 um, TopMetal2 trunks 16 um
+     - detailed route
+     - +1.116 (after the tree)
+     - 0
+     - +0.051
+     - 530
+     - 13,700
+     - n/a
+   * - top
+     - 2: vias on a 10 nm grid, layer adjustments
+     - GDS
+     - +1.215
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 391,790 (with fill)
+   * - top
+     - 3: TopMetal1 jumpers under the inner bar, scan port buffers
+     - GDS
+     - +1.281
+     - 0
+     - -0.012
+     - 0
+     - 64
+     - n/a
+   * - top
+     - 4: stripes on the lane columns, hold margin 0.1
+     - GDS
+     - +1.296
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - n/a
+   * - top
+     - 5: trunks 24 um, rail stacks up to 10 cuts
+     - GDS, sign-off
+     - +1.197
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - n/a
+
+Records
+-------
+
+- `First lane placement <lane_place_first.rst>`_: grid and port registers.
+- `First mutant draw <mutants_first.rst>`_: survivors answered by tests.
+- `Top grid and routing <top_route_first.rst>`_: off-grid vias, the inner
+  supply bar and the IR drop of the band.
+
+Pictures and excerpts
+---------------------
+
+- ``glm_lane_place.png``, ``glm_lane_route.png``: the lane after placement and
+  after routing.
+- ``glm_top_place.png``, ``glm_top_route.png``: the top after placement and
+  after routing.
+- ``glm_lane_signoff.txt``, ``glm_top_signoff.txt``: excerpts of the sign-off
+  reports.
+- ``signoff.csv``: the figures that the sign-off command records and compares.
