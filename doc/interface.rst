@@ -210,7 +210,10 @@ A framing error is any of:
 
 On a framing error ``stat_error[0]`` is set, the beat that shows it and the
 rest of the frame are dropped, the histogram being filled is discarded, and
-the frame's entry records the tile rows completed before the error. The
+the frame's entry records the tile rows completed before the error. A start of
+frame that itself shows an error (for example a ``tlast`` on it) still starts
+its frame: the pending configuration takes effect and the entry is recorded
+with no completed tile row. The
 build side then ignores pixel beats up to the first start of frame that comes
 at least 1,024 cycles after the error. A start of frame that comes earlier is
 dropped with its frame (and is not a second error). A tile row that completed

@@ -802,10 +802,18 @@ module glm_tb;
   // Flat tiles, tiles with one valid level and tiles with none beside textured
   // ones, then spreads of 200, 201 and 202 against a limit of 200. The next
   // frame raises the limit to 202 and starts as the last tile row is scanned,
-  // which must still use 200.
+  // which must still use 200. Sixteen tile rows of gap tiles follow, applied
+  // with uniform pixels so that the whole of each table is read.
+  //
+  // The gap frame is followed at once by a start of frame with tlast high,
+  // which puts a minimum count of 4000 in force and is a framing error. The
+  // last gap tile row must still be fitted with the count of 64 that was in
+  // force at its first pixel, although the abort comes right behind it.
   function automatic void run_fit();
     int frame;
     int raised;
+    int gaps;
+    int cut;
     start_run();
     wait_ready();
     send_packet(1, 64);
@@ -814,14 +822,25 @@ module glm_tb;
     idle(5);
     frame = add_frame(PATTERN_FIT, seed * 16 + 3, 3 * 64);
     raised = add_frame(PATTERN_SPREAD, seed * 16 + 4, 64);
+    gaps = add_frame(PATTERN_GAPS, seed * 16 + 5, 16 * 64);
+    cut = add_frame(PATTERN_TEXTURE, seed * 16 + 6, 1);
+    frame_defect[cut] = DEFECT_SHORT_ROW;
+    frame_defect_row[cut] = 0;
+    frame_defect_beat[cut] = 0;
     send_inline_packet(frame, 150, 7, 2, 202);
     send_inline_packet(frame, 160, 0, 3, 1);
+    send_inline_packet(gaps, 500, 21, 1, 4000);
     send_frame(frame);
     send_frame(raised);
+    send_packet(3, 0);
+    send_frame(gaps);
+    send_frame(cut);
     apply_paired(frame, 128, 3 * 64);
     apply_paired(raised, 128, 64);
-    expected_error = 0;
-    cycle_limit = 32000;
+    apply_paired(gaps, 128, 16 * 64);
+    apply_program[apply_program.size() - 1].pattern = PATTERN_UNIFORM;
+    expected_error = 1;
+    cycle_limit = 100000;
   endfunction
 
   // Random gaps on both streams, extreme pixel values.

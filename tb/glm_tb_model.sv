@@ -67,6 +67,8 @@ package glm_tb_model;
   localparam int PATTERN_FIT = 2;
   localparam int PATTERN_EXTREME = 3;
   localparam int PATTERN_SPREAD = 4;
+  localparam int PATTERN_GAPS = 5;
+  localparam int PATTERN_UNIFORM = 6;
 
   // Test pixel follows a smooth curve of its own in every tile, with sparse dark
   // levels and two noisy bands so that fits reject by count and by spread.
@@ -145,6 +147,37 @@ package glm_tb_model;
     end
   endfunction
 
+  // Gap tile: only two or three levels get samples, and the others are filled
+  // across the gaps between them. Kind k < 14 has samples at levels 0, k + 2
+  // and 31, kind 14 at 0, 30 and 31 and kind 15 at 0 and 31, so the sixteen
+  // kinds leave every gap from 2 to 31, and every lane sees all of them in
+  // sixteen tile rows. Offsets near +50, +100 and -48 keep the filled curve
+  // rising by more than MIN_STEP a level.
+  function automatic void gap_pixel(input int lane, input int tile_row, input int unsigned h,
+                                    output int ref_pixel, output int test_pixel);
+    int kind;
+    int levels [3];
+    int level;
+    kind = (tile_row + 4 * lane) % 16;
+    levels[0] = 0;
+    levels[1] = kind + 2;
+    levels[2] = 31;
+    if (kind == 14)
+      levels[1] = 30;
+    if (kind == 15)
+      levels[1] = 31;
+    level = levels[(h >> 8) % 3];
+    ref_pixel = 8 * level + int'(h & 7);
+    if (level == 0)
+      test_pixel = ref_pixel + 12 + lane;
+    else if (level == 31)
+      test_pixel = ref_pixel - 12;
+    else if (level == 30)
+      test_pixel = ref_pixel - 10;
+    else
+      test_pixel = ref_pixel + 24 + 2 * lane;
+  endfunction
+
   function automatic void gen_pixel(input int pattern, input int unsigned seed, input int lane, input int row,
                                     input int col, output int ref_pixel, output int test_pixel);
     /*verilator no_inline_task*/
@@ -208,6 +241,11 @@ package glm_tb_model;
         endcase
       end
       PATTERN_SPREAD: spread_pixel(lane, y * 64 + col, h, ref_pixel, test_pixel);
+      PATTERN_GAPS: gap_pixel(lane, tile_row, h, ref_pixel, test_pixel);
+      PATTERN_UNIFORM: begin
+        ref_pixel = h & 255;
+        test_pixel = (h >> 16) & 255;
+      end
       PATTERN_EXTREME: begin
         if (((h >> 24) & 15) == 0)
           ref_pixel = ((h >> 28) & 1) != 0 ? 255 : 0;
