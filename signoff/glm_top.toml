@@ -14,14 +14,27 @@ sdc = ["constraints/glm_top.sdc"]
 name = "shift"
 sdc = ["constraints/glm_top.sdc"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage glm_reset_sync (specification, Start-up)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow; the RTL ties the top's own scan outputs low"
 
+# The lanes' timing views carry no power, so each lane is counted with the
+# power of its own run at the workload (19.1 mW).
+[power]
+macro_mw.glm_lane = 19.1
+
 [[macro]]
 name = "glm_lane"
 lef = "build/glm_lane/abstract/glm_lane.lef"
-gds = "build/glm_lane/final/glm_lane.gds"
+gds = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.gds"
+report = "build/signoff/glm_lane/report.json"
 lib = { slow = "build/glm_lane/abstract/glm_lane_slow.lib", typical = "build/glm_lane/abstract/glm_lane_typ.lib", fast = "build/glm_lane/abstract/glm_lane_fast.lib" }

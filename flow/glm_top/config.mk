@@ -52,7 +52,8 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/trunks.tcl
 # chains 16 to 19, stitched by location once the cells are placed, because
 # the pins are fixed at the floorplan and the pass without them is skipped.
 export POST_FLOORPLAN_TCL = $(GLM_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(GLM_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_STITCH_TCL = $(GLM_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_ports.tcl
 export SCAN_IN_PORTS = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUT_PORTS = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 
@@ -80,7 +81,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

@@ -1,5 +1,5 @@
-.PHONY: top-synth top-floorplan top-place top-early top-ci floorplan-check floorplan-check-lane floorplan-check-top \
-  floorplan-check-fails clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-signoff top-partial top-early top-ci \
+  floorplan-check floorplan-check-lane floorplan-check-top floorplan-check-fails clean-top
 
 # TOP
 TOP_BUILD = $(BUILD)/glm_top
@@ -10,8 +10,12 @@ TOP_CONFIG = $(PROJECT_DIR)/flow/glm_top/config.mk
 TOP_DONT_USE = $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' $(TOP_CONFIG) | tr -d '\\' | sed 's/.*=//')
 TOP_NETLIST = $(TOP_BUILD)/synth/glm_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/glm_top/base
+# The lane's layout is the one that its own sign-off reads. Until it exists the
+# top's GDS holds the lane as an empty cell.
+LANE_GDS ?= $(shell sed -n 's/^gds = "\(.*\)"/\1/p' $(PROJECT_DIR)/signoff/glm_lane.toml | head -n 1)
+LANE_GDS_ARGS = $(if $(wildcard $(PROJECT_DIR)/$(LANE_GDS)),ADDITIONAL_GDS=$(PROJECT_DIR)/$(LANE_GDS),GDS_ALLOW_EMPTY=glm_lane)
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_BUILD) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_ABSTRACT)
+  WORK_HOME=$(TOP_BUILD) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_ABSTRACT) $(LANE_GDS_ARGS)
 
 # The lanes are black boxes of the top, known by their views alone.
 LANE_VIEW_LEF = $(LANE_ABSTRACT)/glm_lane.lef
@@ -54,6 +58,56 @@ $(TOP_BUILD)/glm_top_place.def: $(TOP_BUILD)/glm_top_floorplan.def
 	IMAGE_LEFS="$(TECH_LEF) $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)" IMAGE_DEF=$@ \
 	  IMAGE_WIDTH=400 IMAGE_PNG=$(PROJECT_DIR)/runs/glm_top_place.png $(VIEW) flow/glm_top/image.tcl
 
+# CLOCK TREE, ROUTING AND FINISH
+TOP_CLOCK_ENV = RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl DESIGN_SDC=$(TOP_SDC)
+TOP_IMAGE_LEFS = $(TECH_LEF) $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)
+
+# Clock arrivals are read one corner a session, slow and fast.
+define top_clock_report
+	for corner in slow fast; do \
+	  case $$corner in slow) libs="$(TOP_SLOW_LIBS)";; fast) libs="$(TOP_FAST_LIBS)";; esac; \
+	  LIB_FILES="$$libs" CORNER=$$corner $(TOP_CLOCK_ENV) DESIGN_ODB=$(1) $(2) \
+	    $(PNR) flow/glm_top/report_clock.tcl; \
+	done > $(3)
+endef
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/glm_top_place.def
+	$(TOP_ORFS) do-cts
+	$(call top_clock_report,$@,,$(TOP_BUILD)/glm_top_cts_clock.txt)
+	$(TOP_KIT_ENV) DESIGN_ODB=$@ DESIGN_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	  $(PNR) flow/common/report_timing.tcl > $(TOP_BUILD)/glm_top_cts_timing.txt
+	grep -E "^corner|^lane|ports spread" $(TOP_BUILD)/glm_top_cts_clock.txt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-grt
+	$(TOP_ORFS) do-route
+
+# The final DEF is written before extraction, and the GDS is streamed from it.
+top-final: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(call top_clock_report,$(TOP_RESULTS)/6_final.odb,DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef,$(TOP_BUILD)/glm_top_final_clock.txt)
+	$(TOP_KIT_ENV) DESIGN_ODB=$(TOP_RESULTS)/6_final.odb DESIGN_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef $(PNR) flow/common/report_timing.tcl > $(TOP_BUILD)/glm_top_final_timing.txt
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
+	  IMAGE_WIDTH=300 IMAGE_PNG=$(PROJECT_DIR)/runs/glm_top_route.png $(VIEW) flow/glm_top/image.tcl
+
+# A new lane layout only needs the top streamed again.
+top-gds:
+	$(TOP_ORFS) do-gds
+
+# SIGN-OFF
+# The whole run needs the lane's own run for the levels check.
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/glm_top.toml --out $(BUILD)/signoff/glm_top
+
+TOP_PARTIAL_CHECKS = placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+top-partial: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/glm_top.toml --only $(TOP_PARTIAL_CHECKS) --out $(BUILD)/signoff/top_partial
+
 # The early sign-off check reads the placed top, whose scan ports are all in use by then.
 top-early: $(TOP_BUILD)/glm_top_place.def
 	signoff run signoff/glm_top.toml --early $<
@@ -83,7 +137,6 @@ floorplan-check-fails: $(TOP_BUILD)/glm_top_place.def
 # The top needs the lane's views, so its own run follows the lane's abstract.
 top-ci: floorplan-check-top floorplan-check-fails top-early
 
-ci:: floorplan-check-lane
 
 clean-top:
 	rm -rf $(TOP_BUILD)
