@@ -553,7 +553,21 @@ if {![skip scan]} {
     }
   }
 
-  # Every flop with a scan input must be on a chain, and no plain flop is left.
+  # Every flop with a scan input must be on a chain, and no plain flop is left
+  # but those that the flow keeps out of the chains on purpose.
+  set kept_patterns {}
+  if {[info exists ::env(SCAN_SKIP_INSTANCES)]} {
+    set kept_patterns $::env(SCAN_SKIP_INSTANCES)
+  }
+  proc kept_out {name} {
+    upvar #0 kept_patterns patterns
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set loose 0
   set plain 0
   foreach inst [$block getInsts] {
@@ -561,7 +575,7 @@ if {![skip scan]} {
     if {[string match sg13g2_sdf* $master_name] && ![dict exists $on_chain $inst]} {
       incr loose
     }
-    if {[string match sg13g2_df* $master_name]} {
+    if {[string match sg13g2_df* $master_name] && ![kept_out [$inst getName]]} {
       incr plain
     }
   }

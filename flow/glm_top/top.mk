@@ -118,6 +118,7 @@ floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
   MACRO_PLACE_HALO="$(shell sed -n 's/^export MACRO_PLACE_HALO = //p' $(4))" \
   PLACE_DENSITY=$(shell sed -n 's/^export PLACE_DENSITY = //p' $(4)) \
   MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(4)) \
+  SCAN_SKIP_INSTANCES="$(shell sed -n 's/^export SCAN_SKIP_INSTANCES = //p' $(4))" \
   $(VIEWER) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 TOP_CHECK_LEFS = $(TECH_LEF) $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)
