@@ -29,7 +29,7 @@ final commit's CI run.
 | Lane utilization at the floorplan | 53% | 53.0% (floorplan), 53.17% (routed) | lane flow, lane sign-off |
 | Lane static IR drop | 0.5% (lane share) | 0.071% | lane sign-off |
 | Lane DRC, LVS, antenna | clean | clean | lane sign-off |
-| Top setup and hold, slow and fast | at least 0 | +1.197 ns and +0.042 ns in the flow (sign-off run not finished) | top flow run 5 |
+| Top setup and hold, slow and fast | at least 0 | +1.206 ns and +0.032 ns | top sign-off, run 5 layout |
 | Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 1.783 ns and 0.159 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
 | Flat timing across the hierarchy | at least 0 | setup +0.746 ns, hold +0.051 ns (func), both modes, slow and fast | own check `check-flat-timing` |
 | IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.32% VDD, 0.37% VSS (top's drop without the lanes' current, see Status) | own check `check-ir-em` |
@@ -57,10 +57,13 @@ Closed:
 
 Open (see `signoff/pending` and the run records):
 
-- The top's whole sign-off run had no verdict at landing: the kit deck's extra
-  DRC rules were still running after three hours. An earlier partial run of 13
-  groups passed all but a port buffer on the top's scan inputs, which was fixed
-  in run 3.
+- The top's whole sign-off run (203 minutes) gives SIGNOFF FAIL with 25
+  checks passing. It fails DRC (6,144 Metal1 pin off-grid markers inside lane
+  0's outline), gate-level simulation of the final netlist from two random
+  starts, LVS and levels (the lane GDS read at the top is not the one the
+  lane's own run judged), crossings (no entry for rst_n) and record. Each is a
+  row in `signoff/pending`, and none is diagnosed yet. Slack, clocks,
+  electrical, routing, grid and antenna pass.
 - The top's sign-off power counts the lanes as 0 mW, so the top's drop in the
   own IR check leaves out the lanes' current. The flow's own analysis with the
   lanes at 19.1 mW gave 0.72% on VDD at the workload.
