@@ -43,3 +43,10 @@ reason = "scan flops are swapped and stitched in the layout flow; the RTL ties s
 what = "unread_input"
 names = ["bld_ref[0]", "bld_ref[1]", "bld_ref[2]", "bld_test[0]", "bld_test[1]", "bld_test[2]"]
 reason = "with 32 reference levels a bin is (ref * 32) >> 8 by test >> 3, so the three low bits of both pixels select nothing (specification, Histogram)"
+
+# The kit's memories, black boxes at this level and inside the lanes
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -38,3 +38,10 @@ lef = "build/glm_lane/abstract/glm_lane.lef"
 gds = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.gds"
 report = "build/signoff/glm_lane/report.json"
 lib = { slow = "build/glm_lane/abstract/glm_lane_slow.lib", typical = "build/glm_lane/abstract/glm_lane_typ.lib", fast = "build/glm_lane/abstract/glm_lane_fast.lib" }
+
+# The kit's memories, black boxes at this level and inside the lanes
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
