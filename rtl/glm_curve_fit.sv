@@ -32,12 +32,13 @@ module glm_curve_fit
   } phase_t;
 
   // CLOCK GATE
+  // Open during reset, as in glm_hist_scan.
   phase_t phase;
   logic   gated_clk;
 
   glm_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((phase != IDLE) | start | level_valid),
+    .enable      ((phase != IDLE) | start | level_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

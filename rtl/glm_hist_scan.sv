@@ -31,13 +31,16 @@ module glm_hist_scan
   localparam int LAST_LEVEL = CURVE_POINTS - 1;
 
   // CLOCK GATE
+  // The gate stays open during reset, so that the registers behind it see
+  // clock edges while rst_n is low and a simulation from an arbitrary start
+  // state resets them even when rst_n shows no falling edge.
   logic busy;
   logic pending;
   logic gated_clk;
 
   glm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (busy | pending | request),
+    .enable      (busy | pending | request | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
