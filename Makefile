@@ -121,6 +121,14 @@ lane-eq: $(LANE_BUILD)/glm_lane_place.def
 lane-ci:
 	flow/ci_place_lane.sh
 
+# The bench from random start states, and the same on RTL whose gated registers miss reset.
+.PHONY: random-start random-start-selftest
+random-start:
+	tests/random_start/run_random_start.py --build $(BUILD)/random_start
+
+random-start-selftest:
+	tests/random_start/run_random_start.py --build $(BUILD)/random_start --selftest
+
 # The CI steps and their order live in one script, which prints a pass count.
 ci::
 	tests/ci.sh

@@ -48,6 +48,8 @@ step model_cases_selftest bash -c '! python3 tests/run_cases.py --build-dir buil
 # BENCH, COVERAGE AND MUTANTS ON RTL
 step top_bench signoff_only glm_top lock,design,bench,coverage,mutants ci_top_bench
 step lane_bench signoff_only glm_lane lock,design,bench,mutants ci_lane_bench
+step random_start make random-start
+step random_start_selftest make random-start-selftest
 
 # LANE FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step lane_place make lane-place
