@@ -168,5 +168,5 @@ include tests/scan/scan.mk
 signoff: lane-final lane-abstract top-final
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x
+	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x SCAN_STAGE=6_final
 

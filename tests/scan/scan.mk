@@ -7,12 +7,14 @@ SCAN_THREADS ?= 2
 SCAN_SHIFT = $(PROJECT_DIR)/tests/scan/run_scan_shift.py --build $(SCAN_BUILD) --threads $(SCAN_THREADS)
 RESET_X = $(PROJECT_DIR)/tests/reset/run_reset_x.py --build $(SCAN_BUILD)/reset
 
-# PLACED NETLISTS
-# The netlists follow the placed databases without rebuilding them: run lane-place or top-place first.
-SCAN_LANE_PLACED = $(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/3_place.odb
-SCAN_TOP_PLACED = $(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/3_place.odb
-SCAN_LANE_NETLIST = $(SCAN_BUILD)/glm_lane_place.v
-SCAN_TOP_NETLIST = $(SCAN_BUILD)/glm_top_place.v
+# NETLISTS
+# The netlists follow the databases without rebuilding them: run lane-place and top-place first, or
+# lane-final and top-final with SCAN_STAGE = 6_final for the routed netlists (make signoff does).
+SCAN_STAGE ?= 3_place
+SCAN_LANE_PLACED = $(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/$(SCAN_STAGE).odb
+SCAN_TOP_PLACED = $(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/$(SCAN_STAGE).odb
+SCAN_LANE_NETLIST = $(SCAN_BUILD)/glm_lane_$(SCAN_STAGE).v
+SCAN_TOP_NETLIST = $(SCAN_BUILD)/glm_top_$(SCAN_STAGE).v
 SCAN_LANE_LOG = $(BUILD)/glm_lane/orfs/logs/ihp-sg13g2/glm_lane/base/3_1_place_gp_skip_io.log
 SCAN_TOP_LOG = $(BUILD)/glm_top/logs/ihp-sg13g2/glm_top/base/3_3_place_gp.log
 
@@ -41,7 +43,7 @@ scan_top_expect = $(if $(and $(scan_lane_lengths),$(scan_top_lengths)),--expect 
 scan-shift-lane: $(SCAN_LANE_NETLIST)
 	$(SCAN_SHIFT) glm_lane 4 $< $(if $(scan_lane_lengths),--expect $(scan_lane_lengths))
 
-# The top's lanes are simulated from the placed lane netlist.
+# The top's lanes are simulated from the lane netlist of the same stage.
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 	$(SCAN_SHIFT) glm_top 20 $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(scan_top_expect)
 
