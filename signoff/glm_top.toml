@@ -21,13 +21,6 @@ to = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage glm_reset_sync (specification, Start-up)"
 
-# The top holds about 73,000 cells over 6.8 mm2. The kit's extra rule decks
-# run on one core and took 200 of the 203 minutes of the first whole run, so
-# they are left out here, as at a release of over 10,000 cells; the main rules
-# run in full. The lane's own run keeps them.
-[decks]
-extra_rules = false
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
