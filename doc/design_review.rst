@@ -111,8 +111,9 @@ covers it. A second review of the plan added rows S1 to S5.
      - At most 0.1 ns of advance, the skew shares of the specification, and
        hold delays on about 240 SRAM inputs a lane.
      - lane run 2 and its sign-off: SRAM clocks 0.05 to 0.07 ns early, skew
-       0.107 ns, hold +0.051 ns at the fast corner with 220 hold cells; the
-       project's own flat insertion and skew script
+       0.107 ns, hold +0.051 ns at the fast corner with 220 hold cells; lane
+       run 3 sign-off: skew 0.115 ns, hold +0.049 ns; the project's own flat
+       insertion and skew script
    * - S1
      - medium
      - Frames of 8 tile rows with long pauses between frames. The rule

@@ -132,6 +132,32 @@ The budget is 2.2 ns in the top's trunk and 2.4 ns inside a lane at the slow
 corner, within the 5.1 ns insertion limit, and 0.7 ns of skew over every flop
 and SRAM clock pin.
 
+On the final layout (``make signoff`` at commit ``893e4c6``) the clock reaches
+the lane clock ports after the following delays from ``clk``, with the
+lane's own insertion of 1.28 ns (slow) on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - Every flop and SRAM, flat
+   * - slow
+     - 0.649 ns
+     - 0.676 ns
+     - 0.625 ns
+     - 0.642 ns
+     - 1.977 ns at most, skew 0.179 ns
+   * - fast
+     - 0.276 ns
+     - 0.286 ns
+     - 0.273 ns
+     - 0.276 ns
+     - 0.837 ns at most, skew 0.079 ns
+
 Scan
 ----
 

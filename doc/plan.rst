@@ -287,7 +287,8 @@ delay cells a lane.
 Floorplan
 ---------
 
-The outline is about 1:4 with lanes 0 to 3 stacked from north to south.
+The outline is about 1:3.5 with lanes 0 to 3 stacked from north to south. These
+sizes were fixed at the RTL freeze.
 
 - Lane: 1,240.32 um by 1,077.30 um, which gives 53% utilization at the
   floorplan (cells after the scan swap and macros over the core). The width
@@ -300,7 +301,7 @@ The outline is about 1:4 with lanes 0 to 3 stacked from north to south.
   north-south wiring. The south part holds the curve fit and the
   interpolation. Build and apply ports are on the west edge, the corrected
   output on the east edge.
-- Top: about 1,400 um by 5,300 um. Lanes 0 and 1 sit north of a band of about
+- Top: 1,401.60 um by 4,843.20 um. Lanes 0 and 1 sit north of a band of about
   350 um that holds the top's own logic, lanes 2 and 3 south of it. A spine of
   about 120 um on the west edge carries the buses to the lanes, and a strip of
   about 40 um on the east edge carries the corrected pixels back. The channels

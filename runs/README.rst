@@ -7,6 +7,11 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
+Lane run 3 and top run 6 come from ``make signoff`` on a clean checkout of
+commit ``893e4c6``. Their global router reported 31 and 1 tracks over
+capacity, with no edge short of tracks, and the detailed router finished both
+with no violation.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,6 +114,24 @@ is the standard-cell area (macros and lanes aside).
      - 0
      - 0
      - n/a
+   * - lane
+     - 3: clock gates open during reset, kit memories named as macros
+     - GDS, sign-off (PASS)
+     - +0.725
+     - 0
+     - +0.049
+     - 31
+     - 0
+     - 240,421
+   * - top
+     - 6: on the views of lane run 3
+     - GDS, sign-off (PASS)
+     - +1.050
+     - 0
+     - +0.076
+     - 1
+     - 0
+     - 392,241
 
 Records
 -------
@@ -117,6 +140,9 @@ Records
 - `First mutant draw <mutants_first.rst>`_: survivors answered by tests.
 - `Top grid and routing <top_route_first.rst>`_: off-grid vias, the inner
   supply bar and the IR drop of the band.
+- `Top sign-off closure <top_signoff_closure.rst>`_: gate simulation from
+  random starts, the lanes and memories as black boxes in DRC and LVS, and the
+  lanes' current in the top's IR drop.
 
 Pictures and excerpts
 ---------------------

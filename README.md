@@ -12,71 +12,75 @@ nearest tiles. The block is built in IHP SG13G2 at 120 MHz as one top level,
 
 ![Placed top level: four lanes north and south of the logic band](runs/glm_top_place.png)
 
+The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the routed lane in [runs/glm_lane_route.png](runs/glm_lane_route.png).
+
 ## Targets and results
 
-Figures come from the runs named in the last column. The lane sign-off, the
-top flow run 5 and the own checks were made on the layouts built from commit
-`93c1f7e` (RTL frozen at `a7d146b`); the bench and mutant figures are from the
-final commit's CI run.
+Every figure below comes from one run of `make signoff` on a clean checkout
+of commit `893e4c6` (24 minutes), unless its row names another run. The
+report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
+[runs/glm_top_signoff.txt](runs/glm_top_signoff.txt) and
+[runs/own_checks.txt](runs/own_checks.txt).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Apply latency | constant, at most 11 cycles | 10 cycles, constant over all runs | bench, `signoff run --only bench` |
+| Apply latency | constant, at most 11 cycles | 10 cycles, constant over all runs | top sign-off, bench |
 | Throughput | 4 pixels and 4 pairs a cycle | 4.0 and 4.0 | bench run `workload` |
-| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.746 ns | lane sign-off |
-| Lane hold slack, fast corner | at least 0 | +0.051 ns | lane sign-off |
-| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.087 ns, 0.107 ns | lane sign-off |
-| Lane utilization at the floorplan | 53% | 53.0% (floorplan), 53.17% (routed) | lane flow, lane sign-off |
-| Lane static IR drop | 0.5% (lane share) | 0.071% | lane sign-off |
-| Lane DRC, LVS, antenna | clean | clean | lane sign-off |
-| Top setup and hold, slow and fast | at least 0 | +1.206 ns and +0.032 ns | top sign-off, run 5 layout |
-| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 1.783 ns and 0.159 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
-| Flat timing across the hierarchy | at least 0 | setup +0.746 ns, hold +0.051 ns (func), both modes, slow and fast | own check `check-flat-timing` |
-| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.32% VDD, 0.37% VSS (top's drop without the lanes' current, see Status) | own check `check-ir-em` |
-| Current density at 1.25 times the workload | 70% of the LEF DC limit | 44.1% of the allowed (Metal1, top), 0 over | own check `check-ir-em` |
-| Mutants | 85% of 30, 70% of 20 | top 27 and 17, lane 29 and 18 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 91.6% and 91.4% | `signoff run --only coverage` |
+| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.725 ns | lane sign-off |
+| Lane hold slack, fast corner | at least 0 | +0.049 ns | lane sign-off |
+| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.278 ns, 0.115 ns | lane sign-off |
+| Lane utilization at the floorplan | 53% | 53.0% (floorplan), 53.2% (routed) | own check `check-utilization`, lane sign-off |
+| Lane static IR drop | 0.5% (lane share) | 0.076% | lane sign-off |
+| Lane DRC (with the kit's extra rules), LVS, antenna | clean | clean | lane sign-off |
+| Top setup and hold, slow and fast | at least 0 | +1.050 ns and +0.076 ns | top sign-off |
+| Top DRC (with the kit's extra rules), LVS, antenna | clean | clean, lanes as black boxes that their own run passed | top sign-off |
+| Top power at the workload | none | 86.2 mW, each lane at the 19.0 mW of its own run | top sign-off |
+| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 1.977 ns and 0.179 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
+| Flat timing across the hierarchy | at least 0 | setup +0.725 ns, hold +0.049 ns (func), both modes, slow and fast | own check `check-flat-timing` |
+| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.48% VDD, 0.51% VSS | own check `check-ir-em` |
+| Current density at 1.25 times the workload | 70% of the LEF DC limit | 35.1% of the allowed (Metal1, top), 0 over | own check `check-ir-em` |
+| Scan shift through every chain, routed netlists | every chain | 20 top chains and 4 lane chains | own check `scan-shift-top`, `scan-shift-lane` |
+| No unknown control output after reset | none | none, RTL and lane netlist | own check `reset-x` |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 16, lane 29 and 18 | sign-off, mutants |
+| Coverage | 90% of lines and branches | top 99.9% and 99.8%, lane 99.8% and 99.5% | sign-off, coverage |
+
+IR-drop and current-density maps at 1.25 times the workload are in
+[runs/maps](runs/maps) with their margins in `maps.txt`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a7d146b`; a
-later RTL change needs a reason from a report, a review or a failing test. The
-outline at the freeze is a lane of 1240.32 by 1077.30 um (53% at the
-floorplan) and a die of 1401.60 by 4843.20 um.
+Both levels are **signed off**: `make signoff` from a clean checkout of
+commit `893e4c6` gave SIGNOFF PASS for `glm_lane` (29 checks) and for
+`glm_top` (31 checks), and the project's own checks passed. No item is
+pending.
 
-Closed:
+The RTL was frozen at commit `a7d146b`. One RTL change followed, for a failing
+test: commit `41125e4` keeps the clock gates of the scan and curve-fit units
+open during reset, because the registers behind them missed reset in gate
+simulation from random starts (see
+[runs/top_signoff_closure.rst](runs/top_signoff_closure.rst)). The outline is
+unchanged: a lane of 1240.32 by 1077.30 um (53% at the floorplan) and a die of
+1401.60 by 4843.20 um.
 
-- Specification, interface, design review (R1 to R11 and S1 to S5), reference
-  model, full RTL at `CURVE_POINTS` = 32, self-checking bench with twelve runs.
-- Bench, coverage and mutants pass at both levels.
-- Both levels placed, clock trees built, routed and streamed to GDS with no
-  router DRC. Scan chains stitched (4 per lane, 20 at the top), the lane's
-  chains shifted through in simulation.
-- The lane's whole sign-off run is open only on the mutant draw that the bench
-  has since answered (27 checks pass, DRC and LVS clean).
+What was left out or not checked:
 
-Open (see `signoff/pending` and the run records):
-
-- The top's whole sign-off run (203 minutes) gives SIGNOFF FAIL with 25
-  checks passing. It fails DRC (6,144 Metal1 pin off-grid markers inside lane
-  0's outline), gate-level simulation of the final netlist from two random
-  starts, LVS and levels (the lane GDS read at the top is not the one the
-  lane's own run judged), crossings (no entry for rst_n) and record. Each is a
-  row in `signoff/pending`, and none is diagnosed yet. Slack, clocks,
-  electrical, routing, grid and antenna pass.
-- The top's sign-off power counts the lanes as 0 mW, so the top's drop in the
-  own IR check leaves out the lanes' current. The flow's own analysis with the
-  lanes at 19.1 mW gave 0.72% on VDD at the workload.
-- Flat timing, flat clock insertion and skew and the IR and current density
-  check ran on the top's parasitics and current files from the unfinished
-  run, and pass. The top's scan shift simulation was last run before the
-  synchronizer was taken out of the chains; it is part of `make signoff`.
-- `make signoff` has not yet been run from a clean checkout end to end.
+- The kit's density rules were not run (no metal fill is drawn; the chip adds
+  it), as the sign-off reports note.
+- The top's sign-off times each lane by its Liberty views, not flat. The
+  project's own flat timing covers that, with 280 drivers that drive nothing
+  (unused SRAM read bits and the like) left without parasitics.
+- Equivalence and the gate simulations hold `scan_en` and `test_mode` at 0.
+  Scan is covered by the own shift simulation only; no ATPG was run.
+- Seven top mutants and three lane mutants survive (within the bars). The
+  survivors that no legal input reaches are a clock-gate enable stuck open and
+  memory enables that only `test_mode` changes; the others are listed in the
+  sign-off excerpts and still need a better test or a reasoned answer.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model and
-its cases, the bench with coverage and mutants at both levels, the lane flow
+its cases, the bench with coverage and mutants at both levels, the bench from
+random start states with its self-test, the lane flow
 through placement with an equivalence proof of its netlist against the RTL,
 the early sign-off of both levels, the floorplan checks and the self-tests of
 the project's own checks.
