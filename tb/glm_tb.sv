@@ -119,6 +119,7 @@ module glm_tb;
   int          frame_defect_row [$];
   int          frame_defect_beat [$];
   int          frame_sof_edge [$];
+  bit          frame_alternate [$];   // pixel beats on every other cycle
 
   typedef struct {
     int          frame;
@@ -173,6 +174,7 @@ module glm_tb;
     frame_defect_row.push_back(-1);
     frame_defect_beat.push_back(-1);
     frame_sof_edge.push_back(-1);
+    frame_alternate.push_back(1'b0);
     return frame_seed.size() - 1;
   endfunction
 
@@ -340,6 +342,7 @@ module glm_tb;
   int  command_count = 0;
   int  build_position = 0;    // beat of the current frame, counted as sent
   int  build_inline_next = 0;
+  bit  build_pause_due = 0;
   bit  junk_mode = 0;
   int  reset_count = 0;
   bit  build_done = 0;
@@ -405,6 +408,11 @@ module glm_tb;
       build_inline_next++;
       return 0;
     end
+    if (build_pause_due) begin
+      build_pause_due = 0;
+      build_idle();
+      return 0;
+    end
     if (chance(build_gap_percent) || (beat_lag_mode && build_sent - apply_sent >= beat_ahead_rows * 64)) begin
       build_idle();
       return 0;
@@ -431,6 +439,7 @@ module glm_tb;
       build_first_edge = now;
     build_last_edge = now;
     build_sent++;
+    build_pause_due = frame_alternate[frame];
     if (defect == DEFECT_SHORT_ROW && row == frame_defect_row[frame] && beat == frame_defect_beat[frame])
       build_position = (row + 1) * 64;
     else
@@ -455,6 +464,7 @@ module glm_tb;
           if (!command_active) begin
             command_active = 1;
             build_position = 0;
+            build_pause_due = 0;
             while (build_inline_next < inline_packets.size() && inline_packets[build_inline_next].frame < command.frame)
               build_inline_next++;
           end
@@ -717,6 +727,12 @@ module glm_tb;
   endfunction
 
   // Packets before the first frame, inside frames and between back-to-back frames.
+  // The third frame sends a pixel on every other cycle, and its tile row must
+  // still be fitted with its own thresholds rather than those of the second
+  // frame. Its four packets leave an even number of idle cycles after the
+  // second frame's last pixel, so the lanes see idle and pixel cycles
+  // alternate from that pixel on. The row takes twice as long, so its apply
+  // frame lags 192 rows.
   function automatic void run_config();
     int first;
     int second;
@@ -741,12 +757,14 @@ module glm_tb;
     send_raw_packet({8'h5A, 8'h01, 16'h0000, 32'd4000});
     send_raw_packet({8'hA5, 8'h07, 16'h0000, 32'd2});
     send_packet(2, 250);
+    send_packet(1, 12);
+    frame_alternate[third] = 1'b1;
     send_frame(third);
     apply_paired(first, 128, 64);
     apply_paired(second, 128, 3 * 64);
-    apply_paired(third, 128, 64);
+    apply_paired(third, 192, 64);
     expected_error = 8;
-    cycle_limit = 30000;
+    cycle_limit = 40000;
   endfunction
 
   // A short row right after a complete tile row, a dropped row and a missing
