@@ -8,9 +8,9 @@ overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
 Lane run 3 and top run 6 come from ``make signoff`` on a clean checkout of
-commit ``893e4c6``. Their global router reported 31 and 1 tracks over
-capacity, with no edge short of tracks, and the detailed router finished both
-with no violation.
+commit ``893e4c6``. The top's global route ended with one gcell edge over
+capacity, in the spine at (72.0, 2188.8) um (110% of what detailed routing can
+fill), and the detailed router finished both levels with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ with no violation.
      - +0.725
      - 0
      - +0.049
-     - 31
+     - 0
      - 0
      - 240,421
    * - top
@@ -140,6 +140,8 @@ Records
 - `First mutant draw <mutants_first.rst>`_: survivors answered by tests.
 - `Top grid and routing <top_route_first.rst>`_: off-grid vias, the inner
   supply bar and the IR drop of the band.
+- `Second look at the mutant survivors <mutants_second.rst>`_: one lane
+  survivor caught by pixels on every other cycle, nine reasoned unreachable.
 - `Top sign-off closure <top_signoff_closure.rst>`_: gate simulation from
   random starts, the lanes and memories as black boxes in DRC and LVS, and the
   lanes' current in the top's IR drop.
