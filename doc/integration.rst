@@ -132,7 +132,7 @@ The budget is 2.2 ns in the top's trunk and 2.4 ns inside a lane at the slow
 corner, within the 5.1 ns insertion limit, and 0.7 ns of skew over every flop
 and SRAM clock pin.
 
-On the final layout (``make signoff`` at commit ``893e4c6``) the clock reaches
+On the final layout (``make signoff`` at commit ``93302e0``) the clock reaches
 the lane clock ports after the following delays from ``clk``, with the
 lane's own insertion of 1.28 ns (slow) on top.
 

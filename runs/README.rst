@@ -8,7 +8,7 @@ overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
 Lane run 3 and top run 6 come from ``make signoff`` on a clean checkout of
-commit ``893e4c6``. The top's global route ended with one gcell edge over
+commit ``93302e0``. The top's global route ended with one gcell edge over
 capacity, in the spine at (72.0, 2188.8) um (110% of what detailed routing can
 fill), and the detailed router finished both levels with no violation.
 

@@ -17,7 +17,8 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 ## Targets and results
 
 Every figure below comes from one run of `make signoff` on a clean checkout
-of commit `893e4c6` (24 minutes), unless its row names another run. The
+of commit `93302e0` (27 minutes); the commits after it change only documents
+and run records. The
 report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 [runs/glm_top_signoff.txt](runs/glm_top_signoff.txt) and
 [runs/own_checks.txt](runs/own_checks.txt).
@@ -41,7 +42,7 @@ report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 | Current density at 1.25 times the workload | 70% of the LEF DC limit | 35.1% of the allowed (Metal1, top), 0 over | own check `check-ir-em` |
 | Scan shift through every chain, routed netlists | every chain | 20 top chains and 4 lane chains | own check `scan-shift-top`, `scan-shift-lane` |
 | No unknown control output after reset | none | none, RTL and lane netlist | own check `reset-x` |
-| Mutants | 26 of 30, 14 of 20 | top 27 and 16, lane 29 and 18 | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 16, lane 29 and 19 | sign-off, mutants |
 | Coverage | 90% of lines and branches | top 99.9% and 99.8%, lane 99.8% and 99.5% | sign-off, coverage |
 
 IR-drop and current-density maps at 1.25 times the workload are in
@@ -50,7 +51,7 @@ IR-drop and current-density maps at 1.25 times the workload are in
 ## Status
 
 Both levels are **signed off**: `make signoff` from a clean checkout of
-commit `893e4c6` gave SIGNOFF PASS for `glm_lane` (29 checks) and for
+commit `93302e0` gave SIGNOFF PASS for `glm_lane` (29 checks) and for
 `glm_top` (31 checks), and the project's own checks passed. No item is
 pending.
 
@@ -71,10 +72,11 @@ What was left out or not checked:
   (unused SRAM read bits and the like) left without parasitics.
 - Equivalence and the gate simulations hold `scan_en` and `test_mode` at 0.
   Scan is covered by the own shift simulation only; no ATPG was run.
-- Seven top mutants and three lane mutants survive (within the bars). The
-  survivors that no legal input reaches are a clock-gate enable stuck open and
-  memory enables that only `test_mode` changes; the others are listed in the
-  sign-off excerpts and still need a better test or a reasoned answer.
+- Seven top mutants and two lane mutants survive, within the bars. The
+  [survivor record](runs/mutants_second.rst) gives for each why no legal input
+  reaches it. Those arguments rest on reading the RTL, two induction proofs
+  and a paired simulation of the scan and fit units; four of them are not
+  proven.
 
 ## Building and testing
 
