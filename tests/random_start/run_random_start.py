@@ -13,7 +13,6 @@ behind them at their start values in simulation; some seed must then fail.
 """
 import argparse
 import json
-import os
 import pathlib
 import re
 import shutil
@@ -23,14 +22,8 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-PDK_ROOT = pathlib.Path(os.environ.get('PDK_ROOT', '/opt/pdk'))
-SRAM_DIR = PDK_ROOT / 'ihp-sg13g2' / 'libs.ref' / 'sg13g2_sram' / 'verilog'
-SRAM_MODELS = [SRAM_DIR / name for name in (
-    'RM_IHPSG13_2P_512x32_c2_bm_bist.v',
-    'RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v',
-    'RM_IHPSG13_1P_256x32_c2_bm_bist.v',
-    'RM_IHPSG13_1P_core_behavioral_bm_bist.v',
-)]
+sys.path.insert(0, str(ROOT / 'tests'))
+from kit_models import SRAM_MODELS  # noqa: E402
 CELL_MODELS = [ROOT / 'tb' / 'cells' / 'sg13g2_slgcp_1.v']
 PERIOD_NS = 8.333
 

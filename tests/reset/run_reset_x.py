@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import pathlib
 import re
 import subprocess
@@ -10,15 +9,8 @@ import time
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 SIMULATE = ROOT / 'tools' / 'four_state_sim.sh'
-PDK_ROOT = pathlib.Path(os.environ.get('PDK_ROOT', '/opt/pdk'))
-SRAM_DIR = PDK_ROOT / 'ihp-sg13g2' / 'libs.ref' / 'sg13g2_sram' / 'verilog'
-CELL_DIR = PDK_ROOT / 'ihp-sg13g2' / 'libs.ref' / 'sg13g2_stdcell' / 'verilog'
-SRAM_MODELS = [SRAM_DIR / name for name in (
-    'RM_IHPSG13_2P_512x32_c2_bm_bist.v',
-    'RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v',
-    'RM_IHPSG13_1P_256x32_c2_bm_bist.v',
-    'RM_IHPSG13_1P_core_behavioral_bm_bist.v',
-)]
+sys.path.insert(0, str(ROOT / 'tests'))
+from kit_models import CELL_DIR, SRAM_MODELS  # noqa: E402
 LANE_RTL = ['glm_pkg', 'glm_clock_gate', 'glm_hist_ram', 'glm_lut_ram', 'glm_hist_fill', 'glm_hist_scan',
             'glm_curve_fit', 'glm_lut_bank', 'glm_apply', 'glm_lane']
 TOP_RTL = LANE_RTL + ['glm_reset_sync', 'glm_config', 'glm_stream_in', 'glm_curve_collect', 'glm_lut_expand',
