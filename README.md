@@ -17,8 +17,8 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 ## Targets and results
 
 Every figure below comes from one run of `make signoff` on a clean checkout
-of commit `93302e0` (27 minutes); the commits after it change only documents
-and run records. The
+of commit `93302e0` (27 minutes); the commits after it change no RTL, bench,
+constraint, flow or sign-off file. The
 report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 [runs/glm_top_signoff.txt](runs/glm_top_signoff.txt) and
 [runs/own_checks.txt](runs/own_checks.txt).
@@ -35,7 +35,7 @@ report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 | Lane DRC (with the kit's extra rules), LVS, antenna | clean | clean | lane sign-off |
 | Top setup and hold, slow and fast | at least 0 | +1.050 ns and +0.076 ns | top sign-off |
 | Top DRC (with the kit's extra rules), LVS, antenna | clean | clean, lanes as black boxes that their own run passed | top sign-off |
-| Top power at the workload | none | 86.2 mW, each lane at the 19.0 mW of its own run | top sign-off |
+| Top power at the workload | none | 86.2 mW, each lane at the 19.0 mW of its own run (an estimate, as the sign-off notes) | top sign-off |
 | Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 1.977 ns and 0.179 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
 | Flat timing across the hierarchy | at least 0 | setup +0.725 ns, hold +0.049 ns (func), both modes, slow and fast | own check `check-flat-timing` |
 | IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.48% VDD, 0.51% VSS | own check `check-ir-em` |
