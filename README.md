@@ -74,8 +74,9 @@ What was left out or not checked:
   Scan is covered by the own shift simulation only; no ATPG was run.
 - Seven top mutants and two lane mutants survive, within the bars. The
   [survivor record](runs/mutants_second.rst) gives for each why no legal input
-  reaches it. Those arguments rest on reading the RTL, two induction proofs
-  and a paired simulation of the scan and fit units; four of them are not
+  reaches it. Top 3 and 4 rest on induction proofs and the two `test_mode`
+  cases on the specification. Top 1, 91, 93 and 105 and lane 106 rest on
+  reading the RTL, the last four backed by a paired simulation, and are not
   proven.
 
 ## Building and testing
