@@ -26,3 +26,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Outline at RTL freeze: 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 1360000

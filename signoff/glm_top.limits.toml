@@ -85,3 +85,9 @@ max = 11
 figure = "apply_latency_spread"
 value = "bench_max_apply_latency_cycles - bench_min_apply_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: four lanes at 53% partition utilization, the logic
+# band, the west spine and east strip, in a rectangle of about 1:4
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
