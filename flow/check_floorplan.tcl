@@ -11,8 +11,10 @@ set targets {
     macros {glm_lane 4}
     lanes {u_lane0 u_lane1 u_lane2 u_lane3}
     channel_most 40.0
-    band_least 300.0
-    spine_least 120.0
+    band_least 470.0
+    spine_least 125.0
+    aspect {3.8 4.2}
+    die_area_most 7000000
     strip_least 40.0
     facing {glm_lane {west {bld_* app_*} east {cor_*}}}
     chains 20
@@ -26,6 +28,7 @@ set targets {
     halo 10.0
     macros {RM_IHPSG13_2P_512x32_c2_bm_bist 2 RM_IHPSG13_1P_256x32_c2_bm_bist 3}
     utilization {53.0 3.0 10.0}
+    die_area_most 1360000
     channel_depth 20.0
     pairs {RM_IHPSG13_2P_512x32_c2_bm_bist 1 RM_IHPSG13_1P_256x32_c2_bm_bist 1}
     south_facing {RM_IHPSG13_1P_256x32_c2_bm_bist 1}
@@ -140,7 +143,37 @@ if {[info exists ::env(CHECK_MOVE_PIN)] && $::env(CHECK_MOVE_PIN) ne ""} {
   puts "moved $name to ([um $x], [um $y])"
 }
 
+# Demonstration of a failing outline: the die is redrawn at the given size.
+if {[info exists ::env(CHECK_DIE_SIZE)] && $::env(CHECK_DIE_SIZE) ne ""} {
+  lassign $::env(CHECK_DIE_SIZE) width height
+  $block setDieArea [odb::Rect $die_left $die_bottom [expr {$die_left + round($width * $dbu)}] [expr {$die_bottom + round($height * $dbu)}]]
+  set die [corners [$block getDieArea]]
+  lassign $die die_left die_bottom die_right die_top
+  puts "die redrawn at $width by $height um"
+}
+
 puts "floorplan check of $level in $::env(CHECK_DEF)"
+
+# OUTLINE
+# Height over width for the top, and the die area goal of each level.
+if {![skip outline]} {
+  set width [um [expr {$die_right - $die_left}]]
+  set height [um [expr {$die_top - $die_bottom}]]
+  set area [expr {$width * $height}]
+  set problems {}
+  if {[dict exists $target aspect]} {
+    lassign [dict get $target aspect] least most
+    set ratio [expr {$height / $width}]
+    if {$ratio < $least || $ratio > $most} {
+      lappend problems [format "height over width %.3f, not %.1f to %.1f" $ratio $least $most]
+    }
+  }
+  if {$area > [dict get $target die_area_most]} {
+    lappend problems [format "die area %.0f um2 over %.0f" $area [dict get $target die_area_most]]
+  }
+  report outline [expr {![llength $problems]}] [format "%.2f by %.2f um, 1:%.2f, %.0f um2%s" $width $height \
+    [expr {$height / $width}] $area [expr {[llength $problems] ? ": [join $problems {; }]" : ""}]]
+}
 
 # MACROS
 set macros {}

@@ -16,20 +16,69 @@ if {[llength $hist_macros] != 2 || [llength $table_macros] != 3} {
   error "lane floorplan expects 2 histogram and 3 table macros, found $hist_macros $table_macros"
 }
 
+# CORE AND GRID
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+proc snap {value base pitch} {
+  expr {$base + round(($value - $base) / $pitch) * $pitch}
+}
+
+# Macros stand half a halo inside the core edge, a strip too narrow for a row.
+set edge_gap [expr {$halo / 2.0}]
+
+# Pin edges that face each other share one channel. The histogram channel holds the fill and forwarding logic
+# and the table channel the interpolation, each with the hold buffers of about 120 memory inputs.
+set hist_channel 100.0
+set table_channel 80.0
+
 # HISTOGRAM PAIR
-# Both groups hang from the core's north edge, so the south part takes whatever height is left.
-# Pins are on the south edge in R0, so the upper macro stays R0 and the lower one is mirrored to face it.
-set core_top [expr {[[[ord::get_db_block] getCoreArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set hist_x 15.36
-place_macro -macro_name [lindex $hist_macros 0] -location [list $hist_x [expr {$core_top - 224.76}]] -orientation R0
-place_macro -macro_name [lindex $hist_macros 1] -location [list $hist_x [expr {$core_top - 544.53}]] -orientation MX
+# The pair takes the north-west corner, next to the build ports. Pins are on the south edge in R0, so the upper
+# macro stays R0 and the lower one is mirrored to face it.
+lassign [macro_size [lindex $hist_macros 0]] hist_width hist_height
+set hist_x [snap [expr {$core_left + $edge_gap}] $core_left $site_width]
+set hist_upper_y [snap [expr {$core_top - $edge_gap - $hist_height}] $core_bottom $row_height]
+set hist_lower_y [snap [expr {$hist_upper_y - $hist_channel - $hist_height}] $core_bottom $row_height]
+place_macro -macro_name [lindex $hist_macros 0] -location [list $hist_x $hist_upper_y] -orientation R0
+place_macro -macro_name [lindex $hist_macros 1] -location [list $hist_x $hist_lower_y] -orientation MX
 
 # TABLE BANKS
-set table_x 808.80
-place_macro -macro_name [lindex $table_macros 0] -location [list $table_x [expr {$core_top - 123.78}]] -orientation R0
-place_macro -macro_name [lindex $table_macros 1] -location [list $table_x [expr {$core_top - 322.56}]] -orientation MX
-place_macro -macro_name [lindex $table_macros 2] -location [list $table_x [expr {$core_top - 461.34}]] -orientation R0
+# The banks take the south-east corner, near the east edge where the corrected pixels leave. The lowest bank is
+# mirrored to face the middle one across the channel, and the highest is mirrored too, so that its pins face the
+# open area above the group, where the interpolation reads all three.
+lassign [macro_size [lindex $table_macros 0]] table_width table_height
+set table_x [snap [expr {$core_right - $edge_gap - $table_width}] $core_left $site_width]
+set table_low_y [snap [expr {$core_bottom + $edge_gap}] $core_bottom $row_height]
+set table_middle_y [snap [expr {$table_low_y + $table_height + $table_channel}] $core_bottom $row_height]
+set table_high_y [snap [expr {$table_middle_y + $table_height + 2 * $halo}] $core_bottom $row_height]
+place_macro -macro_name [lindex $table_macros 0] -location [list $table_x $table_low_y] -orientation MX
+place_macro -macro_name [lindex $table_macros 1] -location [list $table_x $table_middle_y] -orientation R0
+place_macro -macro_name [lindex $table_macros 2] -location [list $table_x $table_high_y] -orientation MX
+
+# The groups must leave the halo between them, in x or in y.
+set hist_right [expr {$hist_x + $hist_width}]
+set hist_bottom $hist_lower_y
+set table_top [expr {$table_high_y + $table_height}]
+if {$table_x - $hist_right < 2 * $halo && $hist_bottom - $table_top < 2 * $halo} {
+  error [format "macro groups overlap: %.2f um across, %.2f um up" [expr {$table_x - $hist_right}] [expr {$hist_bottom - $table_top}]]
+}
+puts [format "histogram pair at x %.2f, y %.2f and %.2f; table banks at x %.2f, y %.2f, %.2f and %.2f" \
+  $hist_x $hist_upper_y $hist_lower_y $table_x $table_low_y $table_middle_y $table_high_y]
 
 foreach name [concat $hist_macros $table_macros] {
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  [$block findInst $name] setPlacementStatus FIRM
 }

@@ -32,14 +32,21 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 # The lane's track plan, so that the lanes' pins land on the top's tracks.
 export MAKE_TRACKS = $(GLM_ROOT)/flow/glm_lane/tracks.tcl
-# The outline follows the lane's size. Across: a 120 um spine, the lane and
-# a 40 um strip. Up: 52 um at each short edge for the tap bars and the drop
-# of the trunks under the inner bar, four lanes, two 40 um channels and a
-# 350 um band. The ring sits between core and die.
-LANE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/glm_lane.lef 2>/dev/null),1200 1200)
-DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{printf "%.2f %.2f", 120.48 + $$1 + 40.8, 104 + 4 * $$2 + 80 + 350}')
+# The outline follows the lane's size. Across: a 125 um spine (40 um for the
+# ring and 85 um of core, kept for the buses of two lanes and their
+# repeaters), the lane and a 40 um strip. Up: 52 um at each short edge for the
+# tap bars and the drop of the trunks under the inner bar, four lanes, two
+# 40 um channels and a 470 um band that holds all the top's logic. The
+# specification derives each size (Floorplan).
+SPINE = 125.28
+STRIP = 40.8
+BAND = 470
+CHANNEL = 40
+EDGE = 52
+LANE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/glm_lane.lef 2>/dev/null),1150.08 1164.24)
+DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{printf "%.2f %.2f", $(SPINE) + $$1 + $(STRIP), 2 * $(EDGE) + 4 * $$2 + 2 * $(CHANNEL) + $(BAND)}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
-export CORE_AREA = 40.32 52.0 $(shell echo $(DIE_SIZE) | awk '{printf "%.2f %.2f", $$1 - 40.8, $$2 - 52}')
+export CORE_AREA = 40.32 $(EDGE) $(shell echo $(DIE_SIZE) | awk '{printf "%.2f %.2f", $$1 - $(STRIP), $$2 - $(EDGE)}')
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl

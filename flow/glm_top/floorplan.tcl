@@ -1,8 +1,8 @@
 # LANE STACK LIMITS
-set spine_least 120.0
+set spine_least 125.0
 set strip_least 40.0
 set channel_most 40.0
-set band_least 300.0
+set band_least 470.0
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -75,3 +75,15 @@ lassign $placed lane0_y lane1_y lane2_y lane3_y
 utl::info FLW 105 [format "spine %.2f um, strip %.2f um, band %.2f um, channels %.2f and %.2f um" \
   $spine $strip [expr {$lane1_y - $lane2_y - $lane_height}] \
   [expr {$lane0_y - $lane1_y - $lane_height}] [expr {$lane2_y - $lane3_y - $lane_height}]]
+
+# SPINE BESIDE THE LANES
+# The spine beside each lane and its channel is kept for the buses, so the
+# placer puts no logic there. The blockages are soft, so that repair can still
+# place repeaters on the long wires to the outer lanes.
+set spine_left [$core xMin]
+set spine_right [expr {round($lane_x * $dbu)}]
+foreach {low high} [list $lane1_y $core_top $core_bottom [expr {$lane2_y + $lane_height}]] {
+  set blockage [odb::dbBlockage_create $block $spine_left [expr {round($low * $dbu)}] $spine_right [expr {round($high * $dbu)}]]
+  $blockage setSoft
+}
+utl::info FLW 106 [format "spine kept for buses above %.2f um and below %.2f um" $lane1_y [expr {$lane2_y + $lane_height}]]

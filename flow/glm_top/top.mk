@@ -131,9 +131,15 @@ floorplan-check-lane: $(LANE_BUILD)/glm_lane_place.def
 floorplan-check-top: $(TOP_BUILD)/glm_top_place.def
 	$(call floorplan_check,glm_top,$<,$(TOP_CHECK_LEFS),$(TOP_CONFIG))
 
-# One port moved to the wrong edge must fail the check.
+# One port moved to the wrong edge must fail the check, and so must the die of
+# the first outline (1401.60 by 4843.20 um, about 1:3.46).
 floorplan-check-fails: $(TOP_BUILD)/glm_top_place.def
-	! CHECK_MOVE_PIN=corr_tvalid $(call floorplan_check,glm_top,$<,$(TOP_CHECK_LEFS),$(TOP_CONFIG))
+	! CHECK_MOVE_PIN=corr_tvalid $(call floorplan_check,glm_top,$<,$(TOP_CHECK_LEFS),$(TOP_CONFIG)) \
+	  > $(TOP_BUILD)/check_moved_pin.log
+	grep "^FAIL  pins" $(TOP_BUILD)/check_moved_pin.log
+	! CHECK_DIE_SIZE="1401.60 4843.20" $(call floorplan_check,glm_top,$<,$(TOP_CHECK_LEFS),$(TOP_CONFIG)) \
+	  > $(TOP_BUILD)/check_old_outline.log
+	grep "^FAIL  outline" $(TOP_BUILD)/check_old_outline.log
 
 # The top needs the lane's views, so its own run follows the lane's abstract.
 top-ci: floorplan-check-top floorplan-check-fails top-early
