@@ -1,9 +1,13 @@
 # MODE
+# Sign-off names its mode. The flow gives none and times the functional clock.
 set lane_mode func
+set signoff_run 0
 if {[info exists ::SIGNOFF_MODE]} {
   set lane_mode $::SIGNOFF_MODE
+  set signoff_run 1
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set lane_mode $::env(SIGNOFF_MODE)
+  set signoff_run 1
 }
 
 # CLOCK
@@ -19,12 +23,15 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE PINS
-if {$lane_mode eq "shift"} {
-  # Shift holds scan_en and test_mode high, so only the chains and the reset are timed.
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
-} else {
-  # Functional use holds scan_en and test_mode low.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The flow leaves scan_en and test_mode free, so that the enable tree is built for the functional clock and
+# shift paths get hold repair. Functional use holds both low. Shift holds only test_mode, so that scan_en is
+# timed as an input of the shift clock.
+if {$signoff_run} {
+  if {$lane_mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 
 # DERATES

@@ -24,20 +24,16 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # TEST CONTROLS
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair. Sign-off holds both at the level of its mode.
+# The flow leaves scan_en and test_mode free, so that the enable tree is built
+# for the functional clock and shift paths get hold repair. Functional use
+# holds both low. Shift holds only test_mode, so that scan_en is timed as an
+# input of the shift clock.
 if {$signoff_run} {
-  set test_level [expr {$mode eq "shift" ? 1 : 0}]
-  # scan_en is static within a mode
-  set_case_analysis $test_level [get_ports scan_en]
-  # test_mode is static within a mode
-  set_case_analysis $test_level [get_ports test_mode]
-} else {
-  # scan_en only switches around shift, whose 40 ns period leaves its tree 30
-  # ns after the 10 ns input delay. Four cycles of the functional clock give
-  # the same budget, so its buffer tree is not built for 5 ns.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 
 # DRIVERS AND LOADS
