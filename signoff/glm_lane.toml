@@ -1,10 +1,10 @@
-include = "signoff/glm_lane.limits.toml"
+include = ["signoff/glm_lane.limits.toml", "signoff/glm_lane.sources.toml"]
 design = "designs/glm_lane.json"
 
 [files]
 synth = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/1_2_yosys.v"
-def = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.def"
-gds = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/6_final.gds"
+def = "build/glm_lane/eco/7_eco.def"
+gds = "build/glm_lane/eco/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -42,3 +42,16 @@ check-scripts-selftest:
 	SELFTEST_OUT=$(CHECKS_BUILD)/selftest OPENROAD=$(CHECKS_OPENROAD) $(CHECKS)/selftest.sh
 
 signoff-checks: check-utilization check-flat-timing check-clock-tree check-ir-em
+
+# LANE FEED POINTS
+# The lane's sign-off feeds its supply where the top's trunks land on its TopMetal1 straps. The committed list is
+# written from the top's layout, and make signoff stops when it no longer matches that layout.
+LANE_SOURCES = $(PROJECT_DIR)/signoff/glm_lane.sources.toml
+.PHONY: lane-sources lane-sources-check
+lane-sources: $(TOP_BUILD)/eco/7_eco.gds
+	TOP_ODB=$(TOP_BUILD)/eco/7_eco.odb SOURCES_TOML=$(LANE_SOURCES) $(PNR) $(CHECKS)/lane_sources.tcl
+
+lane-sources-check: $(TOP_BUILD)/eco/7_eco.gds
+	mkdir -p $(CHECKS_BUILD)
+	TOP_ODB=$(TOP_BUILD)/eco/7_eco.odb SOURCES_TOML=$(CHECKS_BUILD)/glm_lane.sources.toml $(PNR) $(CHECKS)/lane_sources.tcl
+	diff -q $(LANE_SOURCES) $(CHECKS_BUILD)/glm_lane.sources.toml
