@@ -139,34 +139,39 @@ LANE_ABSTRACT = $(LANE_BUILD)/abstract
 TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-LANE_VIEW_STAGE ?= 6_final
-LANE_VIEW_ENV = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),,CLOCK_TREE_BUILT=1) \
-  $(if $(filter 6_final,$(LANE_VIEW_STAGE)),DESIGN_SPEF=$(LANE_RESULTS)/6_final.spef)
+# The top is built on the lane after its ECO stage.
+LANE_ECO = $(LANE_BUILD)/eco
+LANE_VIEW_ODB = $(LANE_ECO)/7_eco.odb
+LANE_VIEW_ENV = CLOCK_TREE_BUILT=1 DESIGN_SPEF=$(LANE_ECO)/7_eco.spef
 lane-abstract: $(LANE_ABSTRACT)/glm_lane.lef
-$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
+$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_ECO)/7_eco.gds
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_SDC) > $(LANE_ABSTRACT)/glm_lane_views.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 	  LIB_FILES="$$libs" CORNER=$$corner RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl $(LANE_VIEW_ENV) \
-	    DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb DESIGN_SDC=$(LANE_ABSTRACT)/glm_lane_views.sdc \
+	    DESIGN_ODB=$(LANE_VIEW_ODB) DESIGN_SDC=$(LANE_ABSTRACT)/glm_lane_views.sdc \
 	    MODEL_LIB=$(LANE_ABSTRACT)/glm_lane_$$corner.lib \
 	    $(PNR) flow/common/abstract.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
-	DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ABSTRACT_LEF=$@ $(PNR) flow/common/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
+	DESIGN_ODB=$(LANE_VIEW_ODB) ABSTRACT_LEF=$@ $(PNR) flow/common/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
 
 -include flow/glm_top/top.mk
+include flow/eco/eco.mk
+include flow/views/views.mk
 include signoff/scripts/checks.mk
+-include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
+-include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks.
-.PHONY: signoff views
-signoff: lane-final lane-abstract top-final
+# Every level from a clean checkout to GDS and through its ECO stage, the sign-off command on each level, then
+# the project's own checks, the equivalence proofs of the final netlists and the hand-off views.
+.PHONY: signoff
+signoff: lane-final lane-eco lane-abstract top-final top-eco lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x SCAN_STAGE=6_final
-
+	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x eq-final views SCAN_STAGE=7_eco

@@ -9,10 +9,10 @@ RESET_X = $(PROJECT_DIR)/tests/reset/run_reset_x.py --build $(SCAN_BUILD)/reset
 
 # NETLISTS
 # The netlists follow the databases without rebuilding them: run lane-place and top-place first, or
-# lane-final and top-final with SCAN_STAGE = 6_final for the routed netlists (make signoff does).
+# lane-eco and top-eco with SCAN_STAGE = 7_eco for the routed netlists after the ECO stage (make signoff does).
 SCAN_STAGE ?= 3_place
-SCAN_LANE_PLACED = $(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/$(SCAN_STAGE).odb
-SCAN_TOP_PLACED = $(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/$(SCAN_STAGE).odb
+SCAN_LANE_PLACED = $(if $(filter 7_eco,$(SCAN_STAGE)),$(BUILD)/glm_lane/eco/7_eco.odb,$(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/$(SCAN_STAGE).odb)
+SCAN_TOP_PLACED = $(if $(filter 7_eco,$(SCAN_STAGE)),$(BUILD)/glm_top/eco/7_eco.odb,$(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/$(SCAN_STAGE).odb)
 SCAN_LANE_NETLIST = $(SCAN_BUILD)/glm_lane_$(SCAN_STAGE).v
 SCAN_TOP_NETLIST = $(SCAN_BUILD)/glm_top_$(SCAN_STAGE).v
 SCAN_LANE_LOG = $(BUILD)/glm_lane/orfs/logs/ihp-sg13g2/glm_lane/base/3_1_place_gp_skip_io.log
