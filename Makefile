@@ -163,7 +163,7 @@ clean-lane:
 include flow/eco/eco.mk
 include flow/views/views.mk
 include signoff/scripts/checks.mk
--include signoff/scripts/equivalence.mk
+include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
 -include tests/mutants/mutants.mk
 
