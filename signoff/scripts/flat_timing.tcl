@@ -32,7 +32,7 @@ if {$mode eq "shift"} {
     }
     set path [lindex $paths 0]
     set slack($kind) [get_property $path slack]
-    set arrival($kind) [get_property $path arrival_time]
+    set arrival($kind) [get_property [lindex [get_property $path points] end] arrival]
   }
   puts [format "scan_en %s %s  setup slack %8.3f ns  hold slack %8.3f ns  latest arrival %.3f ns  earliest %.3f ns" \
     $mode $corner $slack(setup) $slack(hold) $arrival(setup) $arrival(hold)]
