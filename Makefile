@@ -50,6 +50,7 @@ $(LANE_BUILD)/stamps/synth.sum: STAMP_TEXT = $(LANE_RTL)
 $(LANE_BUILD)/stamps/synth.sum: FORCE
 	$(update_stamp)
 
+$(LANE_BUILD)/stamps/flow.sum: STAMP_TEXT =
 $(LANE_BUILD)/stamps/flow.sum: STAMP_FILES = $(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/glm_lane/*) \
   $(wildcard flow/common/*) tools/tools.mk
 $(LANE_BUILD)/stamps/flow.sum: FORCE $(LANE_NETLIST)

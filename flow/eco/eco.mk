@@ -13,9 +13,9 @@ ECO_ARGS = -f $(ECO_SCRIPTS)/stage.mk NUM_CORES=$(ECO_THREADS) \
 # LANE
 LANE_ECO = $(LANE_BUILD)/eco
 
-$(LANE_ECO)/stamps/eco.sum: STAMP_FILES = $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_CONFIG) \
+$(LANE_ECO)/stamps/eco.sum: private STAMP_FILES = $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_CONFIG) \
   $(ECO_STAGE_FILES) tools/tools.mk
-$(LANE_ECO)/stamps/eco.sum: STAMP_TEXT = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SIGNOFF_MODE)
+$(LANE_ECO)/stamps/eco.sum: private STAMP_TEXT = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SIGNOFF_MODE)
 $(LANE_ECO)/stamps/eco.sum: FORCE $(LANE_RESULTS)/6_final.gds
 	$(update_stamp)
 
@@ -29,9 +29,9 @@ $(LANE_ECO)/7_eco.odb $(LANE_ECO)/7_eco.def $(LANE_ECO)/7_eco.v $(LANE_ECO)/eco_
 # The top's GDS takes in the lane's as the top's own stream does.
 TOP_ECO = $(TOP_BUILD)/eco
 
-$(TOP_ECO)/stamps/eco.sum: STAMP_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEW_LEF) \
+$(TOP_ECO)/stamps/eco.sum: private STAMP_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_CONFIG) $(LANE_VIEW_LEF) \
   $(LANE_VIEW_SLOW) $(LANE_VIEW_FAST) $(wildcard $(PROJECT_DIR)/$(LANE_GDS)) $(ECO_STAGE_FILES) tools/tools.mk
-$(TOP_ECO)/stamps/eco.sum: STAMP_TEXT = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SIGNOFF_MODE) $(LANE_GDS_ARGS)
+$(TOP_ECO)/stamps/eco.sum: private STAMP_TEXT = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SIGNOFF_MODE) $(LANE_GDS_ARGS)
 $(TOP_ECO)/stamps/eco.sum: FORCE $(TOP_RESULTS)/6_final.gds
 	$(update_stamp)
 

@@ -23,6 +23,7 @@ LANE_VIEW_SLOW = $(LANE_ABSTRACT)/glm_lane_slow.lib
 LANE_VIEW_FAST = $(LANE_ABSTRACT)/glm_lane_fast.lib
 TOP_SLOW_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEW_SLOW)
 TOP_FAST_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEW_FAST)
+TOP_TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_ABSTRACT)/glm_lane_typ.lib
 TOP_KIT_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)" \
   SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl
 
@@ -31,6 +32,7 @@ $(TOP_BUILD)/stamps/synth.sum: STAMP_TEXT = $(TOP_RTL)
 $(TOP_BUILD)/stamps/synth.sum: FORCE
 	$(update_stamp)
 
+$(TOP_BUILD)/stamps/flow.sum: STAMP_TEXT =
 $(TOP_BUILD)/stamps/flow.sum: STAMP_FILES = $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_LEF) $(LANE_VIEW_SLOW) \
   $(LANE_VIEW_FAST) $(wildcard flow/glm_top/*) $(wildcard flow/common/*) tools/tools.mk
 $(TOP_BUILD)/stamps/flow.sum: FORCE $(TOP_NETLIST)
@@ -62,10 +64,10 @@ $(TOP_BUILD)/glm_top_place.def: $(TOP_BUILD)/glm_top_floorplan.def
 TOP_CLOCK_ENV = RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl DESIGN_SDC=$(TOP_SDC)
 TOP_IMAGE_LEFS = $(TECH_LEF) $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_VIEW_LEF)
 
-# Clock arrivals are read one corner a session, slow and fast.
+# Clock arrivals are read one corner a session.
 define top_clock_report
-	for corner in slow fast; do \
-	  case $$corner in slow) libs="$(TOP_SLOW_LIBS)";; fast) libs="$(TOP_FAST_LIBS)";; esac; \
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(TOP_SLOW_LIBS)";; typ) libs="$(TOP_TYP_LIBS)";; fast) libs="$(TOP_FAST_LIBS)";; esac; \
 	  LIB_FILES="$$libs" CORNER=$$corner $(TOP_CLOCK_ENV) DESIGN_ODB=$(1) $(2) \
 	    $(PNR) flow/glm_top/report_clock.tcl; \
 	done > $(3)

@@ -51,6 +51,7 @@ $(1)_STAMPS = $(VIEWS)/$(1)/work/stamps
 $(1)_VIEW_FILES = $$(addprefix $$($(1)_VIEW)/$(1),.gds .lef .v _pg.v \
   $$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
 
+$$($(1)_STAMPS)/design.sum $$($(1)_STAMPS)/gds.sum: STAMP_TEXT =
 $$($(1)_STAMPS)/design.sum: STAMP_FILES = $$(VIEW_ODB_$(1)) $$(VIEW_SCRIPTS)
 $$($(1)_STAMPS)/gds.sum: STAMP_FILES = $$(VIEW_GDS_$(1)) $$(VIEW_LAYER_MAP) $$(VIEW_SCRIPTS)
 $$($(1)_STAMPS)/spef.sum: STAMP_FILES = $$(VIEW_ODB_$(1)) $$(VIEW_RULES) $$(VIEW_SCRIPTS)
