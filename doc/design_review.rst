@@ -5,7 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked with the requirements and the plan alone. Each row below is a fault
 that they showed with a concrete case. The fix is now part of the
 specification, and the last column names the bench run or layout run that
-covers it. A second review of the plan added rows S1 to S5.
+covers it. A second review of the plan added rows S1 to S5. The outline was
+reshaped to about 1:4 after the RTL freeze, and one reviewer who had only the
+requirements, the specification and the new floorplan scripts and pictures
+checked it before the sign-off run. Rows T1 to T7 are what that review
+showed. The reshape also retires the premise of R10, since the macro groups
+no longer share any height.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +159,63 @@ covers it. A second review of the plan added rows S1 to S5.
        the apply frame that pairs with it.
      - bench run ``config`` (a frame of 1 tile row, then one of 3, at a lag of
        128 rows)
+   * - T1
+     - high
+     - All five VSS taps sat on the inner TopMetal2 bar, behind the VDD bar
+       that runs across the whole die (y 5287 to 5301 um north, 9.9 to 23.9
+       um south), so the core ring could not reach them without a short.
+     - Every tap is a TopMetal2 stub from its bar to the die edge. Each VSS
+       stub crosses the VDD bar through a 3 um clear gap, and a TopMetal1
+       bridge with a TopVia2 array on each end closes the bar for VDD.
+     - top run 7 and its sign-off (grid, routing, DRC, LVS, IR); integration
+       notes, Supply taps
+   * - T2
+     - medium
+     - The band's figure was wrong: 374,000 um2 at 63% needs 481 um of rows,
+       and the lanes' halos leave 119 rows (449.8 um) of a 472.5 um band.
+       The placed top has 365,600 um2 in the band (65.8%), and 42 table-data
+       registers of the expander stand in the soft-blocked spine.
+     - The specification gives the measured fill (66% placed, about 71%
+       routed) and says that those registers stand beside their lanes. A
+       larger band would break the die area goal.
+     - top run 7: global route with no overflow, tightest gcell 91%, no
+       router violation
+   * - T3
+     - medium
+     - The plan gave no workload power, so neither the IR nor the current
+       limit could be checked against the via stacks (about 50 uA a lane rail
+       stack at 70%, or 85 mW/mm2 of lane logic).
+     - The integration notes give the sign-off power of each level, and the
+       lane's analysis now feeds the supply at the 570 trunk landings of each
+       rail.
+     - lane and top sign-off (power, IR); own check ``check-ir-em`` with
+       every metal and cut layer
+   * - T4
+     - low
+     - The VSS ring has no TopMetal1 side in the east strip, though the plan
+       said the strip carries the ring's east side.
+     - The specification now says that only VDD has an east side. The VSS
+       trunks end on both VSS bars, which the taps feed.
+     - top sign-off (grid, IR)
+   * - T5
+     - low
+     - The plan named TopMetal2 straps across the die, which the scripts do
+       not draw and which would short the other rail's trunks.
+     - The specification describes the bars and the north-south trunks.
+     - none needed
+   * - T6
+     - low
+     - The skew shares (0.25, 0.2 and 0.25 ns) sum to the 0.7 ns limit with
+       nothing in reserve.
+     - The shares stand, and the measured skew is held against the limit at
+       every corner.
+     - own check ``check-clock-tree`` at slow, typical and fast
+   * - T7
+     - low
+     - The lane's TopMetal1 straps cover 5.8% of its area against the LEF's
+       minimum density of 25%, and the lane abstract blocks TopMetal1 over
+       the whole lane.
+     - Metal fill of every layer, inside the lanes too, is the chip's, on
+       the merged GDS (integration notes, What the chip adds). The density
+       rules were not run here.
+     - not covered: density rules not run

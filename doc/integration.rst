@@ -8,81 +8,27 @@ sensor. These notes give what the chip needs to place and connect one of them.
 Outline
 -------
 
-The die is a rectangle about 1:3.5, north to south, whose size follows from the
-lane's outline. The flow derives it from the lane abstract as a 120 um west
-spine, a 40 um east strip, lanes 0 and 1 north of a logic band of about
-350 um, lanes 2 and 3 south of it, channels of at most 40 um between lanes 0
-and 1 and between lanes 2 and 3, and 35 um at the north and south edges.
+The die is a rectangle of 1,316.16 um by 5,310.96 um (1:4.04), origin at its
+south-west corner, with lanes 0 to 3 stacked from north to south. The flow
+derives it from the lane abstract as a 125.28 um west spine, the lane, a
+40.8 um east strip, lanes 0 and 1 north of a logic band of 472.5 um, lanes 2
+and 3 south of it, channels of 37.8 um between lanes 0 and 1 and between
+lanes 2 and 3, and 52 um at the north and south edges for the supply bars.
+The lane is 1,150.08 um by 1,164.24 um, 53% utilized at the floorplan. The
+specification (Floorplan) derives each size.
 
-.. list-table::
-   :header-rows: 1
+The tables below are written from the top's routed database by
+``make integration-tables`` and checked against the layout by ``make views``.
 
-   * - Level
-     - Width (um)
-     - Height (um)
-     - Utilization at the floorplan
-   * - ``glm_lane``
-     - 1240.32
-     - 1077.30
-     - 53.0%
-   * - ``glm_top``
-     - derived from the lane
-     - derived from the lane
-     - not a target
+.. include:: integration_tables.rst
 
-Pins of the top
----------------
-
-Every signal pin is on Metal3, four tracks apart (1.68 um), in two columns
-centred on the die's mid-height, which is the middle of the logic band. Each
-list runs from north to south.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Order
-   * - west
-     - ``build_tdata[0:31]``, ``apply_tdata[0:15]``, ``build_tvalid``,
-       ``build_tuser[0:1]``, ``build_tlast``, ``apply_tvalid``,
-       ``apply_tuser``, ``apply_tlast``, ``clk``, ``rst_n``, ``scan_en``,
-       ``test_mode``, ``scan_in[0:19]``, ``build_tdata[32:63]``,
-       ``apply_tdata[16:31]``
-   * - east
-     - ``corr_tdata[0:19]``, ``corr_tvalid``, ``corr_tuser``, ``corr_tlast``,
-       ``stat_ready``, ``stat_error[0:3]``, ``scan_out[0:19]``,
-       ``corr_tdata[20:39]``
-
-The bits of lanes 0 and 1 come first, so each bus turns straight into the
-spine or the east strip towards its lane.
-
-Pins of the lane
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - From south (um)
-     - Ports
-   * - west
-     - 752 to 838
-     - ``bld_*`` (at the mouth of the histogram channel)
-   * - west
-     - 458 to 513
-     - ``lut_*``
-   * - west
-     - 408 to 453
-     - ``app_*``
-   * - west
-     - 378 to 403
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - west
-     - 308 to 373
-     - ``crv_*``, ``cfg_ready``
-   * - east
-     - 200 to 300
-     - ``cor_*``
+Every signal pin of the top is on Metal3, four tracks apart (1.68 um), in two
+columns centred on the die's mid-height, which is the middle of the logic
+band. The bits of lanes 0 and 1 come first in each column, so each bus turns
+straight into the spine or the east strip towards its lane. The lane's pins
+are all on Metal3, 2 um apart within a group. Its build ports enter through
+the mouth of the histogram channel, and its corrected pixels leave on the
+east edge just above the table banks.
 
 Port budgets
 ------------
@@ -115,13 +61,28 @@ lane input and output and leave the lane 3.1 ns (8.333 ns less 5.0 ns and the
      - 0 to 10.0
      - 0 to 10.0
 
-Supply taps
------------
+Supply
+------
 
-Each rail is fed at five taps on TopMetal2, three on the north edge and two on
-the south edge, as the chip's pad plan fixes. The taps are block pins of
-``glm_top``. The lane's own supply pins are TopMetal1 straps, which the top
-joins from TopMetal2.
+Each rail is fed at five taps on TopMetal2, three on the north edge and two
+on the south edge, as the chip's pad plan fixes. Each tap is a block pin of
+``glm_top``, a 20 um wide stub from its rail's bar out to the die edge, listed
+in the taps table above. The VDD bar lies outside the VSS bar on both edges,
+so each VSS stub crosses the VDD bar through a gap that a TopMetal1 bridge
+closes for VDD. The chip's core ring connects to the stubs at the die edge on
+TopMetal2.
+
+The lane's own supply pins are TopMetal1 straps, which the top's TopMetal2
+trunks join through 38 TopVia2 arrays a strap.
+
+The figures below come from ``make signoff`` at commit ``COMMIT``. The peak
+workload (all lanes building histograms of a textured image pair while apply
+and curve expansion run) takes LANE_MW mW in each lane and TOP_MW mW for the
+whole unit, counting each lane at its own run's power. At 1.25 times that
+power the summed static drop of the top and the lane is VDD_MV mV on VDD and
+VSS_MV mV on VSS (VDD_PCT% and VSS_PCT% of 1.2 V against 2%), and the worst
+current density in any supply wire or via is EM_PCT% of the 70% allowed
+(EM_WHERE). The maps are in ``runs/maps``.
 
 Clock
 -----
@@ -178,10 +139,55 @@ Operating hazards
   bank with a table of the cut frame, its write window is empty and it is
   refused.
 
+What the chip adds
+------------------
+
+- Metal fill of every layer and the density check, on the merged GDS, inside
+  the lanes too. The lanes' TopMetal1 straps cover 5.8% of their area against
+  the minimum density of 25%, and no fill is drawn in the block. The density
+  rules were not run here.
+- The core ring connection at the ten tap stubs on the north and south edges
+  (TopMetal2).
+- A keep-out of 10 um round the block on every layer, as the top keeps round
+  its lanes, and no routing over it: the block uses every layer up to
+  TopMetal2.
+- The second unit is a copy of the same GDS and views, placed in the same
+  orientation (R0) so that its inputs face the west and its output the east,
+  with its own taps on the core ring and its own ``clk`` balanced to the same
+  arrival as the first.
+
 Views
 -----
 
-The Makefile builds the hand-off views of each level from a clean checkout:
-the GDS, the LEF abstract, Liberty for the slow, typical and fast corners
-(each written in a session of its own from an SDC without a driving cell), the
-final netlist, the SPEF of each corner and the SDC of each mode.
+``make views`` builds the hand-off views of each level from a clean checkout,
+after ``make signoff`` has built the layouts, under ``build/views/LEVEL/``.
+Each view is read back in the step that writes it and the step fails on any
+mismatch. ``make views-selftest`` shows each read-back failing on a faulty
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``LEVEL.gds``
+     - the top's GDS holds the four lanes
+   * - abstract
+     - ``LEVEL.lef``
+     - checked against the GDS's size and pins
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - one session a corner, from an SDC without ``set_driving_cell``, with
+       ``scan_en`` and ``test_mode`` free so that shift has its arcs
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - without and with supply pins
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the kit's nominal rules with capacitance times 1.12 and 0.88, and
+       metal resistance times 1.17 and 0.83
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each checked to time the layout as the project's SDC does in its mode

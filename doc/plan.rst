@@ -287,37 +287,89 @@ delay cells a lane.
 Floorplan
 ---------
 
-The outline is about 1:3.5 with lanes 0 to 3 stacked from north to south. These
-sizes were fixed at the RTL freeze.
+The outline is a rectangle of about 1:4 (height over width between 3.8 and
+4.2), with lanes 0 to 3 stacked from north to south, inputs on the west edge
+and the corrected output on the east edge. The die area goals are 1,360,000
+um2 for the lane and 7,000,000 um2 for the top.
 
-- Lane: 1,240.32 um by 1,077.30 um, which gives 53% utilization at the
-  floorplan (cells after the scan swap and macros over the core). The width
-  follows from the macro rows, 685.5 um and 416.6 um with a 108 um gap, and the
-  height from the cell area. The two histogram macros
-  sit in the north-west corner, one above the other, pin edges facing a shared
-  channel of about 100 um that holds the fill and scan logic. The three table
-  macros sit in the north-east corner, two facing a shared channel and the
-  third facing south. A gap of about 100 um between the groups carries their
-  north-south wiring. The south part holds the curve fit and the
-  interpolation. Build and apply ports are on the west edge, the corrected
-  output on the east edge.
-- Top: 1,401.60 um by 4,843.20 um. Lanes 0 and 1 sit north of a band of about
-  350 um that holds the top's own logic, lanes 2 and 3 south of it. A spine of
-  about 120 um on the west edge carries the buses to the lanes, and a strip of
-  about 40 um on the east edge carries the corrected pixels back. The channels
-  between lanes 0 and 1 and between lanes 2 and 3 are at most 40 um.
+Lane
+~~~~
+
+- Area. The cells after the scan swap and the five macros take about
+  687,000 um2, so 53% utilization at the floorplan needs about 1,297,000 um2
+  of core. The lane keeps that area and takes its width from the top's ratio
+  below: 1,150.08 um (2,356 sites in the core) by 1,164.24 um (304 rows). The
+  core then holds 1,299,500 um2 (52.9%), and the die is 1,338,970 um2.
+- Macros. The histogram pair (685.49 by 219.77 um each) takes the north-west
+  corner, next to the build ports, with pin edges facing across a 100 um
+  channel that holds the fill and forwarding logic. The three table banks
+  (416.64 by 118.78 um) take the south-east corner. The lowest and the middle
+  bank face each other across an 80 um channel for the bank writes, and the
+  highest faces north into the open area where the interpolation reads all
+  three. Every macro stands about half a halo (3 to 5 um once snapped to the
+  site and row grid) inside the core edge. The
+  groups do not overlap in height (the pair's lower edge is about 140 um above
+  the banks' upper edge), so the width needs no gap between them. The macro
+  script derives each position from the macro sizes, the halo, the pin edge
+  and the core.
+- Pins. The build ports enter through the mouth of the histogram channel. The
+  table, apply, clock and test, and curve ports follow in that order
+  downwards from the pair's halo on the west edge, 2 um a pin. The corrected
+  pixels leave on the east edge just above the banks, next to the
+  interpolation.
+
+Top
+~~~
+
+- Across: a spine of 125.28 um, the lane and an east strip of 40.8 um, so
+  the die is 1,316.16 um wide. The strip carries the 44 corrected-pixel wires
+  and the VDD ring's east side.
+- Spine. At the band's north and south edges 275 signal nets cross into the
+  spine towards lanes 0 and 1 (and 2 and 3), counted on the routed top. The
+  spine's vertical layers give 3.23 tracks an um after the router's reserve
+  (Metal2 at 70% and Metal4 at 85% of a 0.48 um pitch). Of the 85 um of core
+  in the spine, the rail stacks of the two TopMetal1 stripes block about
+  20 um, which leaves about 210 tracks, and the 40 um between core and die
+  under the ring adds about 129. The 275 nets then use about 81% of the
+  vertical tracks. Soft blockages keep logic out of the spine beside the
+  lanes, so that only repeaters and the antenna diodes at the lane inputs
+  stand there.
+- Band. The top's own cells take about 366,000 um2 at placement (scan flops,
+  repair buffers and the curve buffers of the four lanes included) and about
+  395,000 um2 when routed. The band is what the die area goal leaves: 470 um
+  planned (472.5 um on the row grid), whose 119 rows between the lanes'
+  halos give 555,500 um2, so the cells fill 66% of the rows at placement and
+  about 71% when routed. A band of 505 um, for 63% at placement, would take
+  the die over 7,000,000 um2. Besides repeaters and antenna diodes, about 40
+  table-data registers of the expander end up beside their lane's pins in the
+  spine, where timing repair moves them, and the rest of the top's logic is
+  in the band.
+- Up: 52 um at each short edge for the tap bars and the drop of the trunks
+  under the inner bar, four lanes of 1,164.24 um, two channels of 37.8 um
+  (at most 40 um, on the row grid) and the band. The die is 5,310.96 um high.
+- The die is 1,316.16 um by 5,310.96 um: 6,990,070 um2 and a ratio of 1:4.04.
 - Stream inputs, ``clk`` and ``rst_n`` are at mid-height on the west edge,
-  beside the band; outputs at mid-height on the east edge.
+  beside the band, and outputs at mid-height on the east edge.
 
 Power
 -----
 
-The chip's core ring feeds each rail at five taps (three north, two south) as
-block pins on TopMetal2. A lane has Metal1 rails, Metal5 straps that also cross
-the SRAMs' Metal4 supply pins, and TopMetal1 straps that are its supply pins.
-The top adds tap bars along the north and south edges, TopMetal2 straps across
-the die and north-south trunks. The 2% limit at 1.25 times the peak workload
-is 1.6% at the workload, shared as 1.1% for the top and 0.5% for a lane.
+The chip's core ring feeds each rail at five taps (three north, two south).
+Each tap is a block pin on TopMetal2, a 20 um stub from its rail's bar out to
+the die edge. The VDD bar lies outside the VSS bar, so each VSS stub crosses
+it through a gap that a TopMetal1 bridge closes for VDD. A lane has Metal1
+rails, Metal5 straps that also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 straps (2.2 um every 75.6 um) that are its supply pins. The top adds
+the two bars on each short edge, its own TopMetal1 stripes on the lanes'
+columns, and 24 um TopMetal2 trunks from north to south over every column,
+which land on the lanes' straps through 38 TopVia2 arrays a strap. The lane's
+sign-off feeds its supply at those landings. The ring's TopMetal1 sides run in
+the spine, and only VDD has one in the east strip.
+
+The 2% limit at 1.25 times the peak workload is 1.6% at the workload, shared
+as 1.1% for the top and 0.5% for a lane. Current density is held to 70% of
+the technology LEF's DC limit at 1.25 times the workload, in every wire and
+via of both levels.
 
 Scan
 ----
@@ -327,3 +379,12 @@ and stitched by location after the first global placement. Each lane has four
 chains that start and end at its ports; the top has four of its own. Top
 chains 4 i to 4 i + 3 pass through lane i, and chains 16 to 19 through the
 top's own flops. No chain ends on the first stage of the reset synchronizer.
+
+Shift runs at 25 MHz (40 ns) with ``test_mode`` high and ``rst_n`` held high,
+and a reset must follow shift before functional use. In mode ``shift`` only
+``test_mode`` is held constant. ``scan_en`` is an input with 10 ns of input
+delay, so its buffer tree to every scan flop is timed at sign-off. The flow
+leaves both test inputs free and times them at the functional clock (3.0 ns
+of input delay at the top, the 5.0 ns budget at a lane port), which is
+tighter than shift, so the enable tree is built for 8.333 ns and no
+multicycle path is needed. Functional mode holds both low.

@@ -109,4 +109,50 @@ puts $out "Each row is one group of consecutive pins, in order from north to sou
 puts $out "centres, 1.68 um apart."
 puts $out ""
 table $out {Edge Order Pins {Centre y (um)} Layer {Width (um)}} $rows
+
+# LANE PINS
+# Pins of the lane abstract by port group, with their stretch along the edge from the lane's south edge.
+set master [[$block findInst u_lane0] getMaster]
+set groups {
+  {bld_* {build ports}}
+  {lut_* {table write ports}}
+  {app_* {apply ports}}
+  {{clk rst_n scan_en test_mode scan_in* scan_out*} {clock, reset and test}}
+  {{crv_* cfg_ready} {curve ports}}
+  {cor_* {corrected pixels}}
+}
+set rows {}
+foreach group $groups {
+  lassign $group patterns label
+  set low ""
+  set high ""
+  set count 0
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$mterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    incr count
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set low [expr {$low eq "" ? $y : min($low, $y)}]
+        set high [expr {$high eq "" ? $y : max($high, $y)}]
+        lappend edges [expr {[$box xMin] == 0 ? "west" : "east"}]
+        set layer [[$box getTechLayer] getName]
+      }
+    }
+  }
+  lappend rows [list [lindex [lsort -unique $edges] 0] "[um $low] to [um $high]" $count $label $layer]
+}
+puts $out "Pins of the lane"
+puts $out "~~~~~~~~~~~~~~~~"
+puts $out ""
+table $out {Edge {Centre y from the lane's south edge (um)} Pins Group Layer} $rows
 close $out
