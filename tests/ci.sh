@@ -58,8 +58,12 @@ step lane_equivalence make lane-eq
 step lane_floorplan_check make floorplan-check-lane
 step lane_early signoff_early glm_lane build/glm_lane/glm_lane_place.def
 
-# TOP ON THE LANE'S VIEWS
+# LANE TO ITS ECO STAGE, THE STAGE'S AND THE VIEWS' SELF-TESTS
 step lane_abstract make lane-abstract
+step eco_selftest make eco-selftest
+step views_selftest make views-selftest
+
+# TOP ON THE LANE'S VIEWS
 step top_place make top-place
 step top_floorplan_check make floorplan-check-top
 step floorplan_check_selftest make floorplan-check-fails
