@@ -40,7 +40,7 @@ corrected output is required 3.3 ns before the next edge. Other inputs take
 
 Every lane port is registered at both ends, in the lane and in the top. The
 only logic between the two registers is wire and repeaters, up to about
-2.5 mm from the band to lane 0 or lane 3. We give the wire side 5.0 ns at each
+2.3 mm from the band to lane 0 or lane 3. We give the wire side 5.0 ns at each
 lane input and output and leave the lane 3.1 ns (8.333 ns less 5.0 ns and the
 0.25 ns uncertainty) for its own clock-to-output or setup, which needs under
 1 ns.
@@ -75,14 +75,15 @@ TopMetal2.
 The lane's own supply pins are TopMetal1 straps, which the top's TopMetal2
 trunks join through 38 TopVia2 arrays a strap.
 
-The figures below come from ``make signoff`` at commit ``COMMIT``. The peak
+The figures below come from ``make signoff`` at commit ``dc30b24``. The peak
 workload (all lanes building histograms of a textured image pair while apply
-and curve expansion run) takes LANE_MW mW in each lane and TOP_MW mW for the
-whole unit, counting each lane at its own run's power. At 1.25 times that
-power the summed static drop of the top and the lane is VDD_MV mV on VDD and
-VSS_MV mV on VSS (VDD_PCT% and VSS_PCT% of 1.2 V against 2%), and the worst
-current density in any supply wire or via is EM_PCT% of the 70% allowed
-(EM_WHERE). The maps are in ``runs/maps``.
+and curve expansion run) takes 19.06 mW in each lane and 86.5 mW for the
+whole unit at the typical corner, counting each lane at its own run's power.
+At 1.25 times that power the summed static drop of the top and the lane is
+5.00 mV on VDD and 7.89 mV on VSS (0.42% and 0.66% of 1.2 V against 2%, a
+margin of 19.0 mV and 16.1 mV). The worst current density in any supply wire
+or via is 47.1% of the 70% allowed, in the VSS TopMetal1 stripe above the
+south tap at x 299.68 um. The maps are in ``runs/maps``.
 
 Clock
 -----
@@ -93,9 +94,11 @@ The budget is 2.2 ns in the top's trunk and 2.4 ns inside a lane at the slow
 corner, within the 5.1 ns insertion limit, and 0.7 ns of skew over every flop
 and SRAM clock pin.
 
-On the final layout (``make signoff`` at commit ``93302e0``) the clock reaches
-the lane clock ports after the following delays from ``clk``, with the
-lane's own insertion of 1.28 ns (slow) on top.
+On the final layout (``make signoff`` at commit ``dc30b24``) the clock
+reaches the lane clock ports after the following delays from ``clk``, which
+the chip drives with no latency of its own in these figures. The lane's own
+insertion (1.18 ns slow) comes on top. The last column is the project's flat
+check over every flop and SRAM clock pin of the unit.
 
 .. list-table::
    :header-rows: 1
@@ -107,17 +110,23 @@ lane's own insertion of 1.28 ns (slow) on top.
      - ``u_lane3``
      - Every flop and SRAM, flat
    * - slow
-     - 0.649 ns
-     - 0.676 ns
-     - 0.625 ns
-     - 0.642 ns
-     - 1.977 ns at most, skew 0.179 ns
+     - 0.827 ns
+     - 0.881 ns
+     - 0.920 ns
+     - 0.843 ns
+     - 2.146 ns at most, skew 0.200 ns
+   * - typical
+     - 0.527 ns
+     - 0.567 ns
+     - 0.578 ns
+     - 0.530 ns
+     - 1.341 ns at most, skew 0.119 ns
    * - fast
-     - 0.276 ns
-     - 0.286 ns
-     - 0.273 ns
-     - 0.276 ns
-     - 0.837 ns at most, skew 0.079 ns
+     - 0.350 ns
+     - 0.382 ns
+     - 0.376 ns
+     - 0.348 ns
+     - 0.906 ns at most, skew 0.103 ns
 
 Scan
 ----

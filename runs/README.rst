@@ -7,10 +7,10 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 3 and top run 6 come from ``make signoff`` on a clean checkout of
-commit ``93302e0``. The top's global route ended with one gcell edge over
-capacity, in the spine at (72.0, 2188.8) um (110% of what detailed routing can
-fill), and the detailed router finished both levels with no violation.
+Lane run 4 and top run 11 come from ``make signoff`` on a clean checkout of
+commit ``dc30b24``, on the 1:4 outline. Lane run 3 and top run 6 were the
+sign-off of the first outline at ``93302e0``. Top runs 7 to 10 were judged at
+global route on the way to the new outline.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,61 @@ fill), and the detailed router finished both levels with no violation.
      - 0
      - 392,241
 
+   * - lane
+     - 4: 1:4 outline, banks south-east, test inputs free in the flow
+     - GDS, ECO, sign-off (PASS)
+     - +0.464
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 244,180
+   * - top
+     - 7: 140 um spine, 400 um band
+     - GDS
+     - +0.915 (flow)
+     - 0
+     - +0.058 (flow)
+     - 2 (Metal4, spine beside lane 1)
+     - 0
+     - n/a
+   * - top
+     - 8: 120 um spine kept for buses, 480 um band
+     - GDS
+     - +1.385 (flow)
+     - 0
+     - +0.091 (flow)
+     - 0
+     - 0
+     - n/a
+   * - top
+     - 9: as 8, test inputs free in the flow
+     - GDS
+     - +1.045 (flow)
+     - 0
+     - +0.082 (flow)
+     - 1 (Metal4, spine beside lane 1)
+     - 0
+     - n/a
+   * - top
+     - 10: 125 um spine, 470 um band
+     - GDS, sign-off stopped before DRC (reset crossing unlisted in shift)
+     - +1.232 (flow)
+     - 0
+     - +0.085 (flow)
+     - 0
+     - 0
+     - n/a
+   * - top
+     - 11: tap stubs to the die edge
+     - GDS, ECO, sign-off (PASS)
+     - +1.174
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 392,326
+
 Records
 -------
 
@@ -145,6 +200,9 @@ Records
 - `Top sign-off closure <top_signoff_closure.rst>`_: gate simulation from
   random starts, the lanes and memories as black boxes in DRC and LVS, and the
   lanes' current in the top's IR drop.
+- `Reshape to a 1:4 outline <reshape.rst>`_: the new lane and top outline,
+  the tap stubs, the scan enable timed in shift, the lane fed at the trunk
+  landings, with the five worst paths of each level.
 
 Pictures and excerpts
 ---------------------
@@ -156,3 +214,7 @@ Pictures and excerpts
 - ``glm_lane_signoff.txt``, ``glm_top_signoff.txt``: excerpts of the sign-off
   reports.
 - ``signoff.csv``: the figures that the sign-off command records and compares.
+- ``own_checks.txt``: the project's own checks, the equivalence proofs and the
+  views' read-back of the same run.
+- ``maps/``: IR-drop and current-density maps of both levels at 1.25 times
+  the peak workload, with their margins in ``maps.txt``.

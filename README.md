@@ -17,31 +17,37 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 ## Targets and results
 
 Every figure below comes from one run of `make signoff` on a clean checkout
-of commit `93302e0` (27 minutes); the commits after it change no RTL, bench,
-constraint, flow or sign-off file. The
+of commit `dc30b24` (24 minutes); the commits after it change only documents,
+the CI script and the bench's survivor tests, as listed under Status. The
 report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 [runs/glm_top_signoff.txt](runs/glm_top_signoff.txt) and
-[runs/own_checks.txt](runs/own_checks.txt).
+[runs/own_checks.txt](runs/own_checks.txt), and the run record in
+[runs/reshape.rst](runs/reshape.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Outline | a rectangle about 1:4 (3.8 to 4.2), die area at most 7,000,000 um2 (top) and 1,360,000 um2 (lane) | 1316.16 by 5310.96 um, 1:4.04, 6,990,073 um2; lane 1150.08 by 1164.24 um, 1,338,969 um2 | sign-off goals, floorplan check |
 | Apply latency | constant, at most 11 cycles | 10 cycles, constant over all runs | top sign-off, bench |
 | Throughput | 4 pixels and 4 pairs a cycle | 4.0 and 4.0 | bench run `workload` |
-| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.725 ns | lane sign-off |
-| Lane hold slack, fast corner | at least 0 | +0.049 ns | lane sign-off |
-| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.278 ns, 0.115 ns | lane sign-off |
-| Lane utilization at the floorplan | 53% | 53.0% (floorplan), 53.2% (routed) | own check `check-utilization`, lane sign-off |
-| Lane static IR drop | 0.5% (lane share) | 0.076% | lane sign-off |
+| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.464 ns | lane sign-off |
+| Lane hold slack, fast corner | at least 0 | +0.023 ns | lane sign-off |
+| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.180 ns, 0.088 ns | lane sign-off |
+| Lane utilization at the floorplan | 53% | 52.9% | own check `check-utilization` |
+| Lane static IR drop, fed at the 570 trunk landings a rail | 0.5% (lane share) | 0.069% | lane sign-off |
 | Lane DRC (with the kit's extra rules), LVS, antenna | clean | clean | lane sign-off |
-| Top setup and hold, slow and fast | at least 0 | +1.050 ns and +0.076 ns | top sign-off |
+| Top setup and hold, slow and fast | at least 0 | +1.174 ns and +0.100 ns | top sign-off |
+| Top global route | no overflow | 0, tightest gcell 92% | top flow |
 | Top DRC (with the kit's extra rules), LVS, antenna | clean | clean, lanes as black boxes that their own run passed | top sign-off |
-| Top power at the workload | none | 86.2 mW, each lane at the 19.0 mW of its own run (an estimate, as the sign-off notes) | top sign-off |
-| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 1.977 ns and 0.179 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
-| Flat timing across the hierarchy | at least 0 | setup +0.725 ns, hold +0.049 ns (func), both modes, slow and fast | own check `check-flat-timing` |
-| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.48% VDD, 0.51% VSS | own check `check-ir-em` |
-| Current density at 1.25 times the workload | 70% of the LEF DC limit | 35.1% of the allowed (Metal1, top), 0 over | own check `check-ir-em` |
+| Top power at the workload | none | 86.5 mW, each lane at the 19.06 mW of its own run (an estimate, as the sign-off notes) | top sign-off |
+| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.146 ns and 0.200 ns (slow), all 28 SRAM clocks | own check `check-clock-tree` |
+| Flat timing across the hierarchy | at least 0 | setup +0.464 ns, hold +0.023 ns (func), both modes, slow and fast | own check `check-flat-timing` |
+| Scan enable in shift mode (40 ns) | at least 0 | setup +25.95 ns (slow), hold +0.149 ns (fast); enable pins reached 2.27 ns (earliest, input delay 0) to 15.28 ns (latest, input delay 10 ns) after the clock, slow | own check `check-flat-timing` |
+| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.42% VDD, 0.66% VSS | own check `check-ir-em` |
+| Current density at 1.25 times the workload, every wire and via | 70% of the LEF DC limit | 47.1% of the allowed (top VSS TopMetal1), 0 over | own check `check-ir-em` |
+| Equivalence of the final netlists with the RTL | every point proved | lane 1121 of 1121 points and 2205 of 2214 registers (9 unread, removed), top 543 of 543 and 4701 of 4701 | `eq-final` |
 | Scan shift through every chain, routed netlists | every chain | 20 top chains and 4 lane chains | own check `scan-shift-top`, `scan-shift-lane` |
 | No unknown control output after reset | none | none, RTL and lane netlist | own check `reset-x` |
+| Hand-off views read back | no mismatch | all views of both levels | `make views` |
 | Mutants | 26 of 30, 14 of 20 | top 27 and 16, lane 29 and 19 | sign-off, mutants |
 | Coverage | 90% of lines and branches | top 99.9% and 99.8%, lane 99.8% and 99.5% | sign-off, coverage |
 
@@ -50,23 +56,23 @@ IR-drop and current-density maps at 1.25 times the workload are in
 
 ## Status
 
-Both levels are **signed off**: `make signoff` from a clean checkout of
-commit `93302e0` gave SIGNOFF PASS for `glm_lane` (29 checks) and for
-`glm_top` (31 checks), and the project's own checks passed. No item is
-pending.
+Both levels are **signed off** on the 1:4 outline: `make signoff` from a clean
+checkout of commit `dc30b24` gave SIGNOFF PASS for `glm_lane` (30 checks) and
+for `glm_top` (31 checks), and the project's own checks, the equivalence
+proofs of both final netlists and the views' read-back passed. No item is
+pending. The ECO stage ran on both levels and found nothing to repair.
 
-The RTL was frozen at commit `a7d146b`. One RTL change followed, for a failing
-test: commit `41125e4` keeps the clock gates of the scan and curve-fit units
-open during reset, because the registers behind them missed reset in gate
-simulation from random starts (see
-[runs/top_signoff_closure.rst](runs/top_signoff_closure.rst)). The outline is
-unchanged: a lane of 1240.32 by 1077.30 um (53% at the floorplan) and a die of
-1401.60 by 4843.20 um.
+The RTL was frozen at commit `a7d146b`, and one RTL change followed for a
+failing test (commit `41125e4`, see
+[runs/top_signoff_closure.rst](runs/top_signoff_closure.rst)). The outline was
+reshaped after the freeze to meet the 1:4 rectangle of the requirements,
+within the die area goals that the freeze fixed
+([runs/reshape.rst](runs/reshape.rst)).
 
 What was left out or not checked:
 
 - The kit's density rules were not run (no metal fill is drawn; the chip adds
-  it), as the sign-off reports note.
+  it, inside the lanes too), as the sign-off reports note.
 - The top's sign-off times each lane by its Liberty views, not flat. The
   project's own flat timing covers that, with 280 drivers that drive nothing
   (unused SRAM read bits and the like) left without parasitics.
@@ -88,11 +94,13 @@ through placement with an equivalence proof of its netlist against the RTL,
 the early sign-off of both levels, the floorplan checks and the self-tests of
 the project's own checks.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the lane and then on the top, and then runs the project's
-own checks (flat timing, flat clock insertion and skew, IR drop and current
-density at 1.25 times the workload, utilization, scan shift, four-state
-reset).
+`make signoff` rebuilds both levels from a clean checkout to GDS and through
+their ECO stage, checks the lane's supply feed points against the top's
+layout, runs the sign-off command on the lane and then on the top, and then
+runs the project's own checks (flat timing, flat clock insertion and skew, IR
+drop and current density at 1.25 times the workload, utilization, scan shift,
+four-state reset), the equivalence proofs of both final netlists and `make
+views`, which builds and reads back the hand-off views of both levels.
 
 The project needs these installed tools:
 
