@@ -146,7 +146,7 @@ if {[info exists ::env(CHECK_MOVE_PIN)] && $::env(CHECK_MOVE_PIN) ne ""} {
 # Demonstration of a failing outline: the die is redrawn at the given size.
 if {[info exists ::env(CHECK_DIE_SIZE)] && $::env(CHECK_DIE_SIZE) ne ""} {
   lassign $::env(CHECK_DIE_SIZE) width height
-  $block setDieArea [odb::Rect $die_left $die_bottom [expr {$die_left + round($width * $dbu)}] [expr {$die_bottom + round($height * $dbu)}]]
+  $block setDieArea [odb::new_Rect $die_left $die_bottom [expr {$die_left + round($width * $dbu)}] [expr {$die_bottom + round($height * $dbu)}]]
   set die [corners [$block getDieArea]]
   lassign $die die_left die_bottom die_right die_top
   puts "die redrawn at $width by $height um"
