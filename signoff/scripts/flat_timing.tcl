@@ -20,22 +20,23 @@ foreach {kind path_delay} {setup max hold min} {
 # SCAN ENABLE
 # In shift mode only test_mode is held, so scan_en is timed from its port to every scan flop. Its buffer
 # tree shows in the latest and earliest arrival at an enable pin, which include the port's input delay of 10 ns.
+set enable_name [setting FLAT_SCAN_ENABLE scan_en]
 if {$mode eq "shift"} {
-  set enable [get_ports -quiet scan_en]
+  set enable [get_ports -quiet $enable_name]
   if {![llength $enable]} {
-    fail "no port scan_en"
+    fail "no port $enable_name"
   }
   foreach {kind path_delay} {setup max hold min} {
     set paths [find_timing_paths -from $enable -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
-      fail "scan_en reaches no timed endpoint in shift mode"
+      fail "$enable_name reaches no timed endpoint in shift mode"
     }
     set path [lindex $paths 0]
     set slack($kind) [get_property $path slack]
     set arrival($kind) [get_property [lindex [get_property $path points] end] arrival]
   }
-  puts [format "scan_en %s %s  setup slack %8.3f ns  hold slack %8.3f ns  latest arrival %.3f ns  earliest %.3f ns" \
-    $mode $corner $slack(setup) $slack(hold) $arrival(setup) $arrival(hold)]
+  puts [format "%s %s %s  setup slack %8.3f ns  hold slack %8.3f ns  latest arrival %.3f ns  earliest %.3f ns" \
+    $enable_name $mode $corner $slack(setup) $slack(hold) $arrival(setup) $arrival(hold)]
   if {$slack(setup) < 0 || $slack(hold) < 0} {
     set failed 1
   }

@@ -104,7 +104,9 @@ sta_case sta_slow_branch top_slow_clock_branch.spef lane.spef
 sta_case sta_missing top.spef lane.spef
 sta_case sta_unjoined top.spef lane_no_clock_port_net.spef
 rm "$work/sta_missing/lane/parasitics/slow_1p08V_125C.spef"
-expect pass flat_timing_good flat flat_timing sta_good
+# The small design has no scan enable, so its build input stands in for it, and the real name must fail.
+expect pass flat_timing_good flat flat_timing sta_good FLAT_SCAN_ENABLE=build_in
+expect fail flat_timing_no_enable flat flat_timing sta_good FLAT_MODES=shift FLAT_CORNERS=slow
 expect fail flat_timing_long_net flat flat_timing sta_long_net FLAT_MODES=func FLAT_CORNERS=slow
 expect fail flat_timing_missing flat flat_timing sta_missing FLAT_MODES=func FLAT_CORNERS=slow
 expect fail flat_timing_unjoined flat flat_timing sta_unjoined FLAT_MODES=func FLAT_CORNERS=slow
