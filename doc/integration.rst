@@ -14,7 +14,7 @@ derives it from the lane abstract as a 125.28 um west spine, the lane, a
 40.8 um east strip, lanes 0 and 1 north of a logic band of 472.5 um, lanes 2
 and 3 south of it, channels of 37.8 um between lanes 0 and 1 and between
 lanes 2 and 3, and 52 um at the north and south edges for the supply bars.
-The lane is 1,150.08 um by 1,164.24 um, 53% utilized at the floorplan. The
+The lane is 1,150.08 um by 1,164.24 um, 52.9% utilized at the floorplan. The
 specification (Floorplan) derives each size.
 
 The tables below are written from the top's routed database by
