@@ -18,7 +18,8 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 
 Every figure below comes from one run of `make signoff` on a clean checkout
 of commit `dc30b24` (24 minutes); the commits after it change only documents,
-the CI script and the bench's survivor tests, as listed under Status. The
+the CI script, the failing demonstration of the floorplan check and the self-test
+of the flat timing check. The
 report excerpts are in [runs/glm_lane_signoff.txt](runs/glm_lane_signoff.txt),
 [runs/glm_top_signoff.txt](runs/glm_top_signoff.txt) and
 [runs/own_checks.txt](runs/own_checks.txt), and the run record in
