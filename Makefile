@@ -166,7 +166,7 @@ include flow/views/views.mk
 include signoff/scripts/checks.mk
 include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
--include tests/mutants/mutants.mk
+include tests/mutants/mutants.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and through its ECO stage, the sign-off command on each level, then
