@@ -200,6 +200,8 @@ Records
 - `Top sign-off closure <top_signoff_closure.rst>`_: gate simulation from
   random starts, the lanes and memories as black boxes in DRC and LVS, and the
   lanes' current in the top's IR drop.
+- `Third look at the mutant survivors <mutants_third.rst>`_: six survivors
+  proved equal to the RTL under legal inputs, top 93 still open.
 - `Reshape to a 1:4 outline <reshape.rst>`_: the new lane and top outline,
   the tap stubs, the scan enable timed in shift, the lane fed at the trunk
   landings, with the five worst paths of each level.

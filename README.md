@@ -79,12 +79,16 @@ What was left out or not checked:
   (unused SRAM read bits and the like) left without parasitics.
 - Equivalence and the gate simulations hold `scan_en` and `test_mode` at 0.
   Scan is covered by the own shift simulation only; no ATPG was run.
-- Seven top mutants and two lane mutants survive, within the bars. The
-  [survivor record](runs/mutants_second.rst) gives for each why no legal input
-  reaches it. Top 3 and 4 rest on induction proofs and the two `test_mode`
-  cases on the specification. Top 1, 91, 93 and 105 and lane 106 rest on
-  reading the RTL, the last four backed by a paired simulation, and are not
-  proven.
+- Seven top mutants and two lane mutants survive, within the bars. Six of
+  them are now proved equal to the RTL under the inputs the specification
+  allows (`make mutant-proofs`, record in
+  [runs/mutants_third.rst](runs/mutants_third.rst)): lane 6 and top 107 by
+  equivalence with `test_mode` low, lane 106 and top 105 by induction with no
+  assumption, top 91 with requests at least 2,048 cycles apart, and top 1
+  under assumptions on the table words and write timing. Top 93 is not
+  proven and rests on reading the RTL and a paired simulation
+  ([runs/mutants_second.rst](runs/mutants_second.rst)). No bench test was
+  added, since legal input reaches none of them.
 
 ## Building and testing
 
