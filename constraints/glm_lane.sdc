@@ -48,7 +48,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lane_inputs
 
 # PORT BUDGETS
-# Both ends of every lane port are registers, so the budget is our own split of the period with the top.
+# Both ends of every lane port are registers, so the budget is the project's own split of the period with the top.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $port_budget $lane_inputs

@@ -40,8 +40,8 @@ corrected output is required 3.3 ns before the next edge. Other inputs take
 
 Every lane port is registered at both ends, in the lane and in the top. The
 only logic between the two registers is wire and repeaters, up to about
-2.3 mm from the band to lane 0 or lane 3. We give the wire side 5.0 ns at each
-lane input and output and leave the lane 3.1 ns (8.333 ns less 5.0 ns and the
+2.3 mm from the band to lane 0 or lane 3. The wire side gets 5.0 ns at each
+lane input and output, and the lane keeps 3.1 ns (8.333 ns less 5.0 ns and the
 0.25 ns uncertainty) for its own clock-to-output or setup, which needs under
 1 ns.
 

@@ -41,7 +41,7 @@ curve points. It is a constant of the shared package ``glm_pkg``. The
 requirements accept 24 to 32.
 The histogram always has 32 test levels and needs 16 N words of the 512.
 
-We set N = 32. The plan estimated 15,000 cells a lane and 13,000 of the top's
+N is set to 32. The plan estimated 15,000 cells a lane and 13,000 of the top's
 own, about 73,000 placed in all. The first synthesis at N = 32 gave 10,426
 cells a lane and 10,935 of the top's own, and the routed lane holds 13,144
 placed cells with its clock tree, hold and repair buffers. N is already at
@@ -275,8 +275,8 @@ build inputs arrive 3.0 ns, the apply inputs 4.2 ns after the mean clock arrival
 at the registers, and the corrected output is required 3.3 ns before it.
 
 The clock plan allows at most 5.1 ns of insertion delay at every corner and
-0.7 ns of skew over every flop and SRAM clock pin. We plan 2.2 ns in the top's
-trunk and 2.4 ns inside a lane at the slow corner. Skew is shared as 0.25 ns
+0.7 ns of skew over every flop and SRAM clock pin. The plan gives 2.2 ns to the top's
+trunk and 2.4 ns to the inside of a lane at the slow corner. Skew is shared as 0.25 ns
 within a lane, 0.2 ns between the four lane clock ports and 0.25 ns between the
 top's own flops and the lanes. The two-port read has about 0.67 ns of slack
 without useful skew, so any SRAM clock advance is at most 0.1 ns. The SRAM

@@ -9,16 +9,16 @@ Grid
 ----
 
 Metal5 straps laid across the cell rows blocked the stacked vias from the
-Metal1 rails (PDN-0179). We keep Metal5 straps only over the memories, where
-they cross the macros' Metal4 supply pins, and join the rails to the TopMetal1
+Metal1 rails (PDN-0179). Metal5 straps are kept only over the memories, where
+they cross the macros' Metal4 supply pins, and the rails are joined to the TopMetal1
 straps that are the lane's supply pins.
 
 Port registers
 --------------
 
 Without guidance the input registers landed up to 770 um from their pins and
-the ports showed 0.13 pF. We pin each data port's register beside its pin
-before global placement and free it afterwards. This cost 0.33 ns of setup
+the ports showed 0.13 pF. Each data port's register is pinned beside its pin
+before global placement and freed afterwards. This cost 0.33 ns of setup
 slack on the interpolation output stage and keeps every port load small.
 
 .. list-table::

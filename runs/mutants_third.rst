@@ -24,7 +24,7 @@ How the proofs work
   fixed sequence, so each of its control registers is a function of the cycles
   since the start (the last word is read at 511 and busy falls after 540).
   These are proved in the same run and make the induction close in two cycles.
-- The two test-mode cases use the team's equivalence checker through the
+- The two test-mode cases use the equivalence checker through the
   project's synthesis and equivalence recipes, on a lane wrapper that holds
   ``test_mode`` low.
 
@@ -107,8 +107,8 @@ rest.
 Top 91
 ------
 
-The mutant differs only for a good request that waits for a busy scan. We
-assume that a good request comes at least 2,048 cycles after the request
+The mutant differs only for a good request that waits for a busy scan. The proof
+assumes that a good request comes at least 2,048 cycles after the request
 before it. The specification gives more than that. A tile row is 4,096 pixels,
 and after an abort a lane takes the first pixel of a new tile row 1,024 cycles
 later at the earliest (interface specification, Lane ports). A scan is busy
@@ -158,7 +158,13 @@ Three assumptions stand under it.
   the specification leaves that read undefined (interface specification, Where
   requests meet).
 
-The memory model is ours. It behaves as the kit's model at the pins the design
+Two steps of the proof rest on reading the RTL and are not proved: that lane
+0's table words repeat the entry in their two low fields (the first assumption
+above), and that the row step's product sums and blends are the design's and
+are equal in the two copies for equal operands, since the mutated column bit
+feeds neither the multipliers nor the blend except through their operands.
+
+The memory model is the project's own. It behaves as the kit's model at the pins the design
 drives, and a write holds the output. Reads of other addresses return one free
 word, the same for all six memories, which no claim reads.
 
@@ -172,7 +178,7 @@ the next good scan rewrites all 32 slots before the fit starts again. This is
 the reading of the second look, backed by its paired simulation. A proof needs
 both curve fits in the harness and a bound on the fit's run time, since a good
 scan must not meet a fit in progress, and the fit's run time depends on the
-gaps of the curve. We did not write it.
+gaps of the curve. That proof has not been written.
 
 Checked on bad input
 --------------------

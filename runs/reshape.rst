@@ -28,10 +28,10 @@ Top
 
 A first top at a 140 um spine and a 400 um band still spilled the band's
 cells into the spine beside lanes 1 and 2, and global routing ended with two
-gcell edges over capacity on Metal4 there. We counted the nets that cross the
+gcell edges over capacity on Metal4 there. The nets that cross the
 band's edges into the spine (275) and the top's cell area at placement
-(374,000 um2, 1,270 of its scan flops beside the lanes on the old outline),
-and sized both within the die area goal: soft blockages keep logic out of the
+(374,000 um2, 1,270 of its scan flops beside the lanes on the old outline)
+were counted, and spine and band were sized from them within the die area goal: soft blockages keep logic out of the
 spine beside the lanes, the band grew to 470 um and the spine to 125.28 um.
 The rail stacks of the two TopMetal1 stripes in the spine block about 20 um
 of its vertical tracks, which is why the 120 um spine still ended with one
@@ -113,7 +113,7 @@ inputs. Its flow now times ``scan_en`` and ``test_mode`` as free inputs, so
 repair works on a different set of paths. The summed VSS drop rose from 0.51%
 to 0.66%. Its worst point is in the spine beside lane 3 at (114.96, 929.88),
 and the worst current density is in the VSS TopMetal1 stripe above the south
-tap at x 299.68. We did not separate the effect of the tap stubs from that of
+tap at x 299.68. The effect of the tap stubs was not separated from that of
 the taller die.
 
 Worst paths at sign-off

@@ -35,7 +35,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
 
 # FLOORPLAN
 # 2,356 sites across and 304 rows put the cells after scan swap and the macros at 53% of the core, in an
-# outline that makes the die about 1:3.9 (specification, Floorplan).
+# outline that makes the die 1:4.04, 1316.16 by 5310.96 um (specification, Floorplan).
 export DIE_AREA = 0 0 1150.08 1164.24
 export CORE_AREA = 9.6 7.56 1140.48 1156.68
 export MAKE_TRACKS = $(LANE_FLOW)/tracks.tcl

@@ -511,7 +511,7 @@ def judge(tech, fraction, layer, x0, y0, x1, y1, milliamps, size, found):
 
 
 def layout_pins(layout, net):
-    """Macro supply pins that belong to the net, by the usual names of the kit's SRAMs and of our partitions."""
+    """Macro supply pins that belong to the net, by the usual names of the kit's SRAMs and of the project's partitions."""
     base = net.rstrip("!")
     return {base, base + "!", base + "ARRAY!", base + "ARRAY"}
 

@@ -85,7 +85,13 @@ What was left out or not checked:
   [runs/mutants_third.rst](runs/mutants_third.rst)): lane 6 and top 107 by
   equivalence with `test_mode` low, lane 106 and top 105 by induction with no
   assumption, top 91 with requests at least 2,048 cycles apart, and top 1
-  under assumptions on the table words and write timing. Top 93 is not
+  under assumptions on lane 0's table words, the timing of table writes and
+  apply beats, and bank conflicts. Two steps of the top 1 proof rest on
+  reading the RTL and are not proved: that lane 0's table words repeat the
+  entry in their two low fields (read from the expander and the top's
+  wiring), and that the two copies' row products and blends are equal for
+  equal operands and are the sums that the harness writes (read from the
+  apply path below the mutated column bit). Top 93 is not
   proven and rests on reading the RTL and a paired simulation
   ([runs/mutants_second.rst](runs/mutants_second.rst)). No bench test was
   added, since legal input reaches none of them.
