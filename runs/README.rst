@@ -8,7 +8,9 @@ overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
 Lane run 4 and top run 11 come from ``make signoff`` on a clean checkout of
-commit ``dc30b24``, on the 1:4 outline. Lane run 3 and top run 6 were the
+commit ``dc30b24``, on the 1:4 outline. The release run of release 1.0
+(``make signoff`` on a clean checkout of commit ``e5a93cc``,
+``release_1_0.rst``) gave the same figures for both rows. Lane run 3 and top run 6 were the
 sign-off of the first outline at ``93302e0``. Top runs 7 to 10 were judged at
 global route on the way to the new outline.
 
