@@ -53,9 +53,10 @@ Excerpts: `glm_lane_release.txt <glm_lane_release.txt>`_ and
 What the release bars changed
 -----------------------------
 
-- **DRC.** Both levels have over 10,000 cells (13,731 placed in the lane,
-  15,200 at the top's own level), so the release runs checked the kit's main
-  rules only and left out its extra rules, as their notes say. The ordinary
+- **DRC.** Both levels are over 10,000 cells (the lane has 10,036 logic and
+  13,731 placed cells, the top 10,763 and 15,200 at its own level), so the
+  release runs checked the kit's main rules only and left out its extra
+  rules, as their notes say. The ordinary
   runs of ``make signoff`` in the same checkout ran the main and the extra
   rules and passed (345 s for the lane, 697 s for the top).
 - **Benches.** No extra bench is configured, so the bench, coverage and
