@@ -145,9 +145,10 @@ Own checks in the same run (``own_checks.txt``):
 Not run or not met
 ------------------
 
-- **Density rules.** Not run at either level: no metal fill is drawn, and the
-  chip adds it, inside the lanes too. The lanes' TopMetal1 covers 5.8% against
-  the rule's 25%.
+- **Density rules.** Not met at either level: no metal fill is drawn, and the
+  chip adds it, inside the lanes too. The sign-off runs do not check density;
+  the kit's density deck, run afterwards on the release GDS of both levels
+  (below), fails at both, as a layout without fill must.
 - **Extra DRC rules in the release runs.** Left out by the release bars (over
   10,000 cells); they ran and passed in the ordinary runs of the same
   checkout.
@@ -195,3 +196,117 @@ Not run or not met
   every point.
 - **Crossings.** At the top, checked for structure only: Gray coding, pulse
   widths and the data's stability are left to the bench, as the check notes.
+
+Repeated on a replacement machine
+---------------------------------
+
+The machine that made the run above was replaced. On 2026-12-23 the release
+run was repeated on the replacement, a machine of the same kind (15 threads,
+48 GiB), with the sign-off command at version 1.6d, from a new clean checkout
+of ``e5a93cc`` with ``build/`` linked to an empty folder under
+``/var/cache``. For its first ten minutes a CI run of the record commit ran
+beside it, and the two extra checks below beside its last part, so its wall
+times are not comparable with those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``make signoff``
+     - 30 min 46 s
+     - exit 0; SIGNOFF PASS for ``glm_lane`` (30 passed) and ``glm_top``
+       (31 passed)
+   * - ``signoff run signoff/glm_lane.toml --release --out build/signoff-release/glm_lane``
+     - 2 min 56 s
+     - **SIGNOFF PASS** glm_lane: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
+   * - ``signoff run signoff/glm_top.toml --release --out build/signoff-release/glm_top``
+     - 5 min 17 s
+     - **SIGNOFF PASS** glm_top: 31 passed; not applicable: frozen, rebuilt,
+       faults
+
+Every check line and note of both release reports equals the excerpts in
+``glm_lane_release.txt`` and ``glm_top_release.txt`` apart from run times and
+the order in which the checks finished; the ``record`` check again passed 17
+of 17 and 19 of 19 items. Every line of ``own_checks.txt`` came out the same
+apart from run times and the checkout's path. The checkout's working tree
+was clean after the run, so the layout pictures and the integration tables
+were rebuilt byte for byte the same.
+
+Extra checks after the release
+------------------------------
+
+Two checks that sign-off does not make were run on the release GDS of the
+repeated run (``build/glm_lane/eco/7_eco.gds`` and
+``build/glm_top/eco/7_eco.gds``). They read the layout only; no flow file was
+changed for them.
+
+- **Stricter antenna deck.** The kit's KLayout antenna deck counts a gate as
+  protected by any diode on its net, even one that only a higher metal joins.
+  A copy of the deck in which no diode protects a gate, so that every gate's
+  cumulative ratio is judged, as the sign-off command's help gives it under
+  *closing*, *ihp-sg13g2*, was run with
+  ``klayout -b -r strict.drc -rd input=GDS -rd topcell=LEVEL -rd report=LEVEL.lyrdb``.
+  It found **0 markers** at the lane (3 min 7 s) and **0** at the top
+  (7 min 51 s), whose run read the whole hierarchy, lanes and SRAMs included
+  (75.5 million polygons, 4,260 diode shapes). The same copy, run on a small
+  layout of one gate joined to a 200 by 198 um Metal1 plate, reported Ant.b
+  at every metal from Metal1 to TopMetal2 (the cumulative ratio carries the
+  plate upward), so it does fail on a bad input.
+- **Density.** The kit's ``run_drc.py --density_only --density_thr=4`` took
+  1 min 59 s on the lane and 18 min 10 s on the top. Both fail, as a layout
+  without fill must. The densities over the whole die, against the kit's
+  minimum:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer
+       - Lane
+       - Top
+       - Minimum
+     * - Activ
+       - 32.43%
+       - 29.47%
+       - 35%
+     * - GatPoly
+       - 23.66%
+       - 21.80%
+       - 15%
+     * - Metal1
+       - 25.05%
+       - 22.49%
+       - 35%
+     * - Metal2
+       - 16.25%
+       - 13.72%
+       - 35%
+     * - Metal3
+       - 18.68%
+       - 15.16%
+       - 35%
+     * - Metal4
+       - 17.83%
+       - 15.17%
+       - 35%
+     * - Metal5
+       - 13.08%
+       - 10.66%
+       - 35%
+     * - TopMetal1
+       - 5.74%
+       - 11.72%
+       - 25%
+     * - TopMetal2
+       - 0.00%
+       - 58.47%
+       - 25%
+
+  Rules failed at the top: AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h and
+  TM1.c; at the lane: AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and
+  TM2.c (the lane draws no TopMetal2; the top runs its trunks over the
+  lanes). No maximum is exceeded. Fill for
+  Activ, GatPoly and Metal1 to TopMetal1 is left to the chip, as the
+  integration notes say.

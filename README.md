@@ -75,7 +75,15 @@ Release 1.0 is **signed off**: on a clean checkout of commit `e5a93cc`,
 (31 checks) with every own check, both equivalence proofs and the views'
 read-back passing, and `signoff run --release` then gave SIGNOFF PASS at
 both levels with the pending list empty. The ECO stage ran on both levels
-and found nothing to repair.
+and found nothing to repair. After the machine was replaced, the same run
+was repeated on a clean checkout of `e5a93cc` (2026-12-23, sign-off command
+1.6d): both ordinary and both `--release` verdicts were SIGNOFF PASS again,
+with every check line, figure and own-check line the same apart from run
+times, and the layout pictures rebuilt byte for byte. A stricter copy of
+the kit's antenna deck, in which no diode protects a gate, found no marker
+at either level's release GDS, lanes included at the top
+([runs/release_1_0.rst](runs/release_1_0.rst), Repeated on a replacement
+machine, and Extra checks after the release).
 
 The RTL was frozen at commit `a7d146b`, and one RTL change followed for a
 failing test (commit `41125e4`, see
@@ -87,8 +95,14 @@ within the die area goals that the freeze fixed
 Not run or not met (each with its reason in
 [runs/release_1_0.rst](runs/release_1_0.rst)):
 
-- The kit's density rules were not run at either level: no metal fill is
-  drawn, and the chip adds it, inside the lanes too.
+- The kit's density rules are not met at either level: no metal fill is
+  drawn, and the chip adds it, inside the lanes too. Sign-off does not check
+  density; the kit's density deck, run on the release GDS after the release
+  run, fails at both levels (Metal1 to Metal5 at 10.7 to 22.5% against 35%
+  at the top), with no maximum exceeded
+  ([runs/release_1_0.rst](runs/release_1_0.rst), Extra checks after the
+  release). The integration notes, written before that run, still say that
+  the density rules were not run.
 - The release runs left out the kit's extra DRC rules, as the release bars do
   over 10,000 cells; the ordinary runs of the same checkout ran them clean.
 - No ATPG was run. Scan is covered by the shift simulation of every chain
@@ -132,6 +146,8 @@ Not run or not met (each with its reason in
   capacitance only.
 - The top's power counts each lane at the power of its own run, and the
   activity has no glitch power.
+- `.ci/run` takes `PDK_ROOT` from the machine's environment (`/opt/pdk`
+  here) and does not set it itself.
 
 ## Building and testing
 
