@@ -166,6 +166,7 @@ include flow/views/views.mk
 include signoff/scripts/checks.mk
 include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
+include tests/memory_fold/memory_fold.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF

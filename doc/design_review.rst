@@ -9,7 +9,10 @@ covers it. A second review of the plan added rows S1 to S5. The outline was
 reshaped to about 1:4 after the RTL freeze, and one reviewer who had only the
 requirements, the specification and the new floorplan scripts and pictures
 checked it before the sign-off run. Rows T1 to T7 are what that review
-showed. The reshape also retires the premise of R10, since the macro groups
+showed. After release 1.0 the stuck-at test showed that the logic around the
+memories could not be tested, and the memory wrappers gained a test read path
+(specification, Test). One reviewer who had only the requirements and that
+change worked it through, and rows U1 to U6 are what the review showed. The reshape also retires the premise of R10, since the macro groups
 no longer share any height.
 
 .. list-table::
@@ -219,3 +222,50 @@ no longer share any height.
        the merged GDS (integration notes, What the chip adds). The density
        rules were not run here.
      - not covered: density rules not run
+   * - U1
+     - medium
+     - The test multiplexer sits between the macro's read data and its
+       register on the lane's worst path. At the slow corner the two-port
+       read path ends at +0.440 ns in the flow, about 0.19 ns less than a
+       direct connection would give, and the plan's 0.67 ns of read slack no
+       longer holds.
+     - The multiplexer stays. The specification now gives about 0.42 ns of
+       read slack, which still leaves the 0.1 ns limit on SRAM clock advance.
+     - lane sign-off (setup +0.420 ns, func, slow)
+   * - U2
+     - medium
+     - No bench sets ``test_mode`` high, so the fold itself is checked by
+       nothing that is independent of the RTL, and mutants inside it can
+       survive.
+     - The final-netlist equivalence proof leaves ``test_mode`` free, so the
+       netlist's fold equals the RTL's. The wrappers' test bench checks the
+       fold against the specification's table.
+     - ``eq-final``; ``memory-fold`` test
+   * - U3
+     - low
+     - The ``test_mode`` arm of the two new selects is never taken by the
+       sign-off bench, so two branches stay uncovered.
+     - Accepted. The totals stay above 90%.
+     - sign-off coverage
+   * - U4
+     - low
+     - The plan and the interface still said that read data had nothing in
+       front of its register and that ``test_mode`` only held the enables
+       low, and no document gave the fold.
+     - The specification's memory, timing and Test sections and the
+       interface's ``test_mode`` rows were updated, with the fold's table.
+     - none needed
+   * - U5
+     - low
+     - A few macro pins stay unobserved (the ``A_REN`` inverters, the enable
+       gates and the select stuck at 0), about 160 faults for the block.
+       Folding ``A_REN`` onto the bit of ``A_WEN`` would always cancel.
+     - Expected. The test report lists them under memory inputs and memory
+       outputs.
+     - stuck-at test report
+   * - U6
+     - low
+     - The new read data declaration in ``glm_lut_ram`` sat under the label
+       of the enable gate.
+     - Moved beside the macro.
+     - none needed

@@ -87,7 +87,8 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - holds the memories disabled, 0 in mode ``func``
+     - holds the memories disabled and returns a fold of their inputs as
+       read data, 0 in mode ``func``
    * - ``scan_in``
      - in
      - 20
@@ -339,7 +340,7 @@ Every lane input and output is registered at the lane's edge. The top drives
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan shift enable; memories off
+     - scan shift enable; memories off, read data from their inputs
    * - ``scan_in``
      - in
      - 4

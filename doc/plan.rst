@@ -183,9 +183,11 @@ Histogram and table memories
 
 Tile rows g are counted from reset and never restart at a frame. At the slow
 corner the two-port macro gives read data 6.6 ns after the clock and the
-single-port one 5.1 ns, so read data is registered next to the macro with
-nothing in front. Every ``*_DLY`` pin is tied to 1 and every BIST pin to 0.
-While ``test_mode`` is high every memory enable is held low.
+single-port one 5.1 ns, so read data is registered next to the macro behind
+nothing but the test multiplexer of its wrapper. Every ``*_DLY`` pin is tied to
+1 and every BIST pin to 0. While ``test_mode`` is high every memory enable is
+held low, and the wrapper returns a fold of the macro's inputs in place of its
+read data (Test).
 
 Apply pipeline and latency
 --------------------------
@@ -278,8 +280,9 @@ The clock plan allows at most 5.1 ns of insertion delay at every corner and
 0.7 ns of skew over every flop and SRAM clock pin. The plan gives 2.2 ns to the top's
 trunk and 2.4 ns to the inside of a lane at the slow corner. Skew is shared as 0.25 ns
 within a lane, 0.2 ns between the four lane clock ports and 0.25 ns between the
-top's own flops and the lanes. The two-port read has about 0.67 ns of slack
-without useful skew, so any SRAM clock advance is at most 0.1 ns. The SRAM
+top's own flops and the lanes. The two-port read, through the test
+multiplexer, has about 0.42 ns of slack without useful skew, so any SRAM clock
+advance is at most 0.1 ns. The SRAM
 input hold time is 1.02 ns on data and 0.89 ns on address at the slow corner,
 so about 240 driven SRAM inputs a lane get hold delays, budgeted at 1,000
 delay cells a lane.
@@ -388,3 +391,46 @@ leaves both test inputs free and times them at the functional clock (3.0 ns
 of input delay at the top, the 5.0 ns budget at a lane port), which is
 tighter than shift, so the enable tree is built for 8.333 ns and no
 multicycle path is needed. Functional mode holds both low.
+
+Test
+----
+
+The stuck-at test loads every scan flop through the chains, gives one capture
+pulse and unloads while the next pattern loads. It runs in mode ``shift``:
+
+- ``test_mode`` and ``rst_n`` are held high for the whole test, and every
+  other input that is not a scan port is held low.
+- Shift runs at 25 MHz (40 ns) with ``scan_en`` high. ``scan_en`` falls for
+  one capture pulse at 25 MHz, and ``scan_in`` is low at that pulse. A shift
+  pattern keeps ``scan_en`` high through the pulse instead.
+- The data outputs are not observed. Only the unloaded flops are compared.
+
+Mode ``shift`` times ``scan_en`` as a free input with 10 ns of input delay
+against the 40 ns clock, so its sign-off already times the capture pulse as
+well as the shift. The clock gates pass the capture pulse when their
+functional enable is high, because their test pin is ``scan_en``.
+
+The fault list holds a stuck-at 0 and a stuck-at 1 at every pin of every
+standard cell of the routed netlists after the ECO stage, the four lanes
+included. A memory macro is a black box whose outputs are unknown. In test
+mode its enables are low, so each wrapper returns a fold of the macro's inputs
+as read data, and the registers behind it capture that fold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Read data bits in test mode
+   * - ``glm_hist_ram``
+     - ``a_wdata ^ b_wdata``, with ``b_addr`` on bits 8:0, ``a_enable`` on 9,
+       ``b_enable`` on 10, ``a_write`` on 11 and ``a_addr`` on 24:16 folded in
+   * - ``glm_lut_ram``
+     - ``wdata``, with ``addr`` on bits 7:0, ``write`` on 28 and ``enable``
+       on 29 folded in
+
+Every folded bit lands on a bit that the fill registers or the bank registers
+keep. The target is a stuck-at test coverage of at least 95% for the whole
+block, the flat top with its four lanes, counted over the uncollapsed faults.
+Test coverage is the detected faults over all faults less those that are
+undetectable in the circuit itself. The scan test generation notes define the
+fault classes and the model.

@@ -18,6 +18,7 @@ module glm_hist_ram (
   assign a_men = a_enable & ~test_mode;
   assign b_men = b_enable & ~test_mode;
 
+  logic [31:0] a_dout;
   logic [31:0] b_unused;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -28,7 +29,7 @@ module glm_hist_ram (
     .A_ADDR      (a_addr),
     .A_DIN       (a_wdata),
     .A_DLY       (1'b1),
-    .A_DOUT      (a_rdata),
+    .A_DOUT      (a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -56,5 +57,12 @@ module glm_hist_ram (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+
+  // TEST READ DATA
+  // In test mode the read data carries the macro's inputs, folded onto the bits that the fill registers
+  // keep, so scan captures them and the logic behind the read port sees known values.
+  logic [31:0] test_word;
+  assign test_word = a_wdata ^ b_wdata ^ {7'd0, a_addr, 4'd0, a_write, b_enable, a_enable, b_addr};
+  assign a_rdata = test_mode ? test_word : a_dout;
 
 endmodule

@@ -13,6 +13,8 @@ module glm_lut_ram (
   logic men;
   assign men = enable & ~test_mode;
 
+  logic [31:0] dout;
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
@@ -21,7 +23,7 @@ module glm_lut_ram (
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
-    .A_DOUT      (rdata),
+    .A_DOUT      (dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -32,5 +34,11 @@ module glm_lut_ram (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0)
   );
+
+  // TEST READ DATA
+  // In test mode the read data carries the macro's inputs, folded onto the 30 bits that the bank registers.
+  logic [31:0] test_word;
+  assign test_word = wdata ^ {2'd0, enable, write, 20'd0, addr};
+  assign rdata = test_mode ? test_word : dout;
 
 endmodule

@@ -77,6 +77,10 @@ step scan_selftest make scan-selftest
 step reset_x make reset-x
 step reset_x_selftest make reset-x-selftest
 
+# TEST READ DATA OF THE MEMORY WRAPPERS
+step memory_fold make memory-fold
+step memory_fold_selftest make memory-fold-selftest
+
 echo "ci: failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
