@@ -166,6 +166,7 @@ include flow/views/views.mk
 include signoff/scripts/checks.mk
 include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
+include dft/scan_test.mk
 include tests/memory_fold/memory_fold.mk
 include tests/mutants/mutants.mk
 
@@ -176,4 +177,4 @@ include tests/mutants/mutants.mk
 signoff: lane-final lane-eco lane-abstract top-final top-eco lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x eq-final views SCAN_STAGE=7_eco
+	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco
