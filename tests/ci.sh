@@ -77,7 +77,8 @@ step scan_selftest make scan-selftest
 step reset_x make reset-x
 step reset_x_selftest make reset-x-selftest
 
-# TEST READ DATA OF THE MEMORY WRAPPERS
+# SCAN TEST GENERATION: CELL MODELS, THE SMALL CIRCUIT AND A PLANTED FAULT
+step scan_test_selftest make scan-test-selftest
 step memory_fold make memory-fold
 step memory_fold_selftest make memory-fold-selftest
 
