@@ -271,7 +271,8 @@ class Generator:
                 break
             tried.update(batch)
             cubes = []
-            for position, status, values in self.pool.imap_unordered(solve_fault, batch, chunksize=4):
+            results = sorted(self.pool.imap_unordered(solve_fault, batch, chunksize=4), key=lambda result: result[0])
+            for position, status, values in results:
                 counts[status] = counts.get(status, 0) + 1
                 if status == 'detected':
                     cubes.append(values)
@@ -483,7 +484,7 @@ def main():
             log(f'detections written for {len(generator.patterns)} patterns')
         return
     generator.random_phase(args.random_batches, stop_below=max(20, len(generator.remaining()) // 2000))
-    generator.deterministic_phase(round_size=args.threads * 64)
+    generator.deterministic_phase(round_size=512)
     generator.pool.close()
     generator.pool = multiprocessing.get_context('fork').Pool(args.threads)
 
