@@ -138,6 +138,141 @@ scanned, because the second one resets the whole unit. Shift at 25 MHz with
 ``scan_en`` and ``test_mode`` high and ``rst_n`` held high. A reset must
 follow scan shift before functional use.
 
+Test
+----
+
+The block carries a stuck-at test for its full scan, generated on the routed
+netlists after the ECO stage by ``make scan-test`` and handed off by ``make
+views`` under ``build/views/glm_top/test/``. Each pattern loads every chain,
+gives one capture pulse and unloads while the next pattern loads. The chip
+drives the block's ports as below for the whole test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value in the test
+   * - ``clk``
+     - 25 MHz (40 ns), for shift and for the capture pulse
+   * - ``rst_n``, ``test_mode``
+     - 1
+   * - ``scan_en``
+     - 1 while shifting, 0 for the capture pulse (1 in a shift pattern)
+   * - ``scan_in[19:0]``
+     - load data, changed at the falling edge, 0 at the capture pulse
+   * - ``scan_out[19:0]``
+     - unload data, read before each rising edge
+   * - ``build_*``, ``apply_*``
+     - 0
+   * - ``corr_*``, ``stat_*``
+     - not observed
+
+Before the first load the chip gives a few clock pulses with ``rst_n`` high,
+so that the reset synchronizer releases. While ``test_mode`` is high every
+memory is disabled and its wrapper returns a fold of its inputs as read data
+(specification, Test). No unload bit is masked in the current pattern set,
+because with that fold no unknown value reaches a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Lengths
+   * - 4 i to 4 i + 3
+     - lane i
+     - 551, 551, 551 and 550
+   * - 16 to 19
+     - the top's own flops
+     - 1,173, 1,173, 1,173 and 1,171
+
+Every chain starts at ``scan_in[k]`` and ends at ``scan_out[k]`` with no
+inversion. ``glm_top.chains`` gives each chain's cells in order.
+
+.. list-table:: Stuck-at test of release 1.1, from ``make scan-test`` in its release run (``runs/scan_test.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - faults
+     - 496,668 uncollapsed, 358,705 collapsed
+   * - test coverage
+     - 97.18% uncollapsed, 97.34% collapsed (target 95%)
+   * - fault coverage
+     - 92.92% uncollapsed, 91.53% collapsed
+   * - patterns
+     - 2,194 (2,177 capture, 17 shift)
+   * - tester time at 25 MHz
+     - 2,576,929 cycles, 103.1 ms
+
+The test does not cover:
+
+- The memory arrays. The wrappers tie their BIST ports off, so the arrays need
+  the chip's memory test.
+- About 13,200 faults that are undetectable under the test's constraints
+  (AU): the reset network stuck inactive, because ``rst_n`` stays high, the
+  macro pins that the fold leaves out (``A_REN``, the gated enables, the tied
+  BIST and delay pins), the read data arm of each wrapper's multiplexer, the
+  test-mode and clock-gate enables, logic behind held inputs, and logic that
+  reaches only the data outputs. The report groups them by cause.
+- Transition-delay faults, bridging faults and the data outputs. The capture
+  runs at 25 MHz, not at speed.
+
+Files
+~~~~~
+
+Every file is plain text. Lines that start with ``#`` are comments.
+
+Chain definition (``glm_top.chains``)::
+
+    chain <index> <scan-in port> <scan-out port> <length> <inversion>
+    cell <chain> <position> <instance> <inversion from scan-in>
+
+Position 0 is the cell nearest the scan input. The cell inversion is the
+parity of inverters between the scan-in port and the cell's ``SCD`` pin, and
+the chain inversion is that from the scan-in port to the scan-out port, so the
+parity from a cell's ``Q`` to the scan-out port is the exclusive-or of the
+two.
+
+Patterns (``glm_top.patterns``)::
+
+    hold <port> <value>
+    pattern <index> capture|shift
+    load <chain> <bits>
+    unload <chain> <bits>
+
+The ``hold`` lines give every input port that is neither the clock nor a scan
+port, and its value for the whole test. Each bit string lists one value for
+each cell of the chain, position 0 first. ``load`` gives the value each flop
+must hold after the load, and ``unload`` the value it must hold after the
+capture pulse, with ``X`` where the bit is masked. A shift pattern keeps
+``scan_en`` high through the capture pulse.
+
+Masks (``glm_top.masks``)::
+
+    mask <pattern> <chain> <position>[,<position>...]
+
+One line for each chain of a pattern that has masked bits.
+
+Faults (``glm_top.faults``)::
+
+    <pin> <SA0|SA1> <class> <cause> <first pattern or -> <representative>
+
+One line for every uncollapsed fault. The representative names the fault that
+stands for its equivalence class. The cause groups AU and ND faults and is
+``-`` otherwise.
+
+Detections, written on request for checks::
+
+    <pin> <SA0|SA1> <pattern>[,<pattern>...] or -
+
+One line for every uncollapsed fault, listing every pattern that detects it
+without fault dropping.
+
+``glm_top.report`` gives the fault counts by class for each lane and the top's
+own logic, uncollapsed and collapsed, the AU and ND faults by cause, the
+pattern count and the tester time.
+
 Operating hazards
 -----------------
 
@@ -153,8 +288,9 @@ What the chip adds
 
 - Metal fill of every layer and the density check, on the merged GDS, inside
   the lanes too. The lanes' TopMetal1 straps cover 5.8% of their area against
-  the minimum density of 25%, and no fill is drawn in the block. The density
-  rules were not run here.
+  the minimum density of 25%, and no fill is drawn in the block. The kit's
+  density deck, run on the release 1.0 GDS, fails at both levels for that
+  reason (``runs/release_1_0.rst``).
 - The core ring connection at the ten tap stubs on the north and south edges
   (TopMetal2).
 - A keep-out of 10 um round the block on every layer, as the top keeps round
@@ -200,3 +336,8 @@ copy.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - each checked to time the layout as the project's SDC does in its mode
+   * - stuck-at test (top only)
+     - ``test/glm_top.patterns``, ``.chains``, ``.masks``, ``.faults``,
+       ``.report``
+     - formats in Test, Files; read back by applying the first 64 patterns
+       and 64 more through the chains of the routed netlists

@@ -2,10 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ``e5a93cc076500a774788c17c9c6ccca900aff2bf``
-(``e5a93cc``, tagged ``v1.0``). Its figures come from the release run recorded
-here, on a clean checkout of that commit with ``build/`` linked to an empty
-folder under ``/var/cache``. The commits after it change only ``runs/`` and
-the README.
+(``e5a93cc``). Its figures come from the release run recorded here, on a clean
+checkout of that commit with ``build/`` linked to an empty folder under
+``/var/cache``. The commits after it up to release 1.1 changed only ``runs/``
+and the README.
 
 The run
 -------
