@@ -7,8 +7,11 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 4 and top run 11 come from ``make signoff`` on a clean checkout of
-commit ``dc30b24``, on the 1:4 outline. The release run of release 1.0
+Lane run 5 and top run 12 come from the release run of release 1.1 (``make
+signoff`` on a clean checkout of commit ``ee5550e``, ``release_1_1.rst``),
+after the memory wrappers gained their test read path. Lane run 4 and top run
+11 come from ``make signoff`` on a clean checkout of commit ``dc30b24``, on the
+1:4 outline. The release run of release 1.0
 (``make signoff`` on a clean checkout of commit ``e5a93cc``,
 ``release_1_0.rst``) gave the same figures for both rows. Lane run 3 and top run 6 were the
 sign-off of the first outline at ``93302e0``. Top runs 7 to 10 were judged at
@@ -189,6 +192,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 392,326
+   * - lane
+     - 5: test read path in the memory wrappers
+     - GDS, ECO, sign-off (PASS)
+     - +0.420
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 247,421
+   * - top
+     - 12: on lane run 5
+     - GDS, ECO, sign-off (PASS)
+     - +1.138
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 391,680
 
 Records
 -------
@@ -207,6 +228,11 @@ Records
 - `Reshape to a 1:4 outline <reshape.rst>`_: the new lane and top outline,
   the tap stubs, the scan enable timed in shift, the lane fed at the trunk
   landings, with the five worst paths of each level.
+- `Release 1.0 <release_1_0.rst>`_ and `release 1.1 <release_1_1.rst>`_: the
+  release runs on clean checkouts of their commits.
+- `Stuck-at scan test <scan_test.rst>`_: the test generator's first run at
+  93.6%, the memory wrappers' test read path, 97.18% after it, and the checks
+  of the test.
 
 Pictures and excerpts
 ---------------------
@@ -216,7 +242,8 @@ Pictures and excerpts
 - ``glm_top_place.png``, ``glm_top_route.png``: the top after placement and
   after routing.
 - ``glm_lane_signoff.txt``, ``glm_top_signoff.txt``: excerpts of the sign-off
-  reports.
+  reports of the release 1.1 run, and ``glm_lane_release.txt``,
+  ``glm_top_release.txt`` of its ``--release`` runs.
 - ``signoff.csv``: the figures that the sign-off command records and compares.
 - ``own_checks.txt``: the project's own checks, the equivalence proofs and the
   views' read-back of the same run.
