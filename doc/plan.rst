@@ -429,7 +429,26 @@ as read data, and the registers behind it capture that fold:
        on 29 folded in
 
 Every folded bit lands on a bit that the fill registers or the bank registers
-keep. The target is a stuck-at test coverage of at least 95% for the whole
+keep.
+
+Some pins are classed by what the capture can show:
+
+- Clock tree pins, and the ``CLK`` and ``GCLK`` pins of the clock gates, stop
+  the capture pulse when stuck at either value, so the flops behind them keep
+  their loaded values. A pattern detects such a fault where a flop would have
+  captured the other value, and a stuck clock also stops the shift.
+- The ``GATE`` and ``SCE`` pins of a clock gate are logic. At the capture
+  pulse ``SCE`` (``scan_en``) is low, so the gate passes the pulse only when
+  its functional enable is high, which a pattern can set.
+- A tie cell's net stuck at the tie's own value changes nothing and is
+  undetectable in the circuit itself (UD). Stuck at the other value it is
+  classed like any other fault, mostly AU where it ties a memory's BIST or
+  delay pin.
+- The reset network is held inactive by ``rst_n``. Stuck active it clears
+  its flops at the capture, which a pattern detects. Stuck inactive it can
+  only show when ``rst_n`` falls, which the test never does, so it is AU.
+  The two reset synchronizer stages are not scanned and are modelled at the
+  steady state that the shift clocks give them. The target is a stuck-at test coverage of at least 95% for the whole
 block, the flat top with its four lanes, counted over the uncollapsed faults.
 Test coverage is the detected faults over all faults less those that are
 undetectable in the circuit itself. The scan test generation notes define the
