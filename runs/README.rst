@@ -8,7 +8,7 @@ overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
 Lane run 5 and top run 12 come from the release run of release 1.1 (``make
-signoff`` on a clean checkout of commit ``ee5550e``, ``release_1_1.rst``),
+signoff`` on a clean checkout of commit ``7a16487``, ``release_1_1.rst``),
 after the memory wrappers gained their test read path. Lane run 4 and top run
 11 come from ``make signoff`` on a clean checkout of commit ``dc30b24``, on the
 1:4 outline. The release run of release 1.0

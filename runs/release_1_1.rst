@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``ee5550e7b39fc52450f438e04d64feab3e9d090a``
-(``ee5550e``). It adds the block's stuck-at scan test to release 1.0 and the
+Release 1.1 is commit ``7a164875c813a11d609d17d50d0560e7f6759233``
+(``7a16487``). It adds the block's stuck-at scan test to release 1.0 and the
 memory wrappers' test read path that the test needed (``scan_test.rst``). Its
 figures come from the release run recorded here, on a clean checkout of that
 commit with ``build/`` linked to an empty folder under ``/var/cache``. The
@@ -12,9 +12,10 @@ The run
 -------
 
 The machine has 15 threads (``nproc``) and 48 GiB, with the sign-off command
-at version 1.6d. For its first ten minutes a CI run of the same commit on a
-fresh clone ran beside ``make signoff`` (28 steps passed, 10 min 03 s), so the
-wall time of ``make signoff`` is a little longer than it would be alone.
+at version 1.6d. For its first twelve minutes a CI run of the same commit on a
+fresh clone, with an empty HOME and no ``PDK_ROOT``, ran beside ``make
+signoff`` (28 steps passed, 11 min 58 s), so the wall time of ``make signoff``
+is longer than it would be alone.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +29,18 @@ wall time of ``make signoff`` is a little longer than it would be alone.
        lane's supply feed check, ``signoff run`` on the lane and on the top,
        the own checks, the equivalence proofs of both final netlists, the
        stuck-at scan test and ``make views``)
-     - 37 min 08 s
+     - 42 min 38 s
      - exit 0; SIGNOFF PASS for ``glm_lane`` (30 checks) and ``glm_top``
        (31 checks); every own check, both proofs, the scan test and every view
        passed
    * - Lane release
      - ``signoff run signoff/glm_lane.toml --release --out build/signoff-release/glm_lane``
-     - 2 min 40 s
+     - 2 min 53 s
      - **SIGNOFF PASS** glm_lane: 30 passed; not applicable: frozen, rebuilt,
        levels, faults
    * - Top release
      - ``signoff run signoff/glm_top.toml --release --out build/signoff-release/glm_top``
-     - 6 min 09 s
+     - 5 min 44 s
      - **SIGNOFF PASS** glm_top: 31 passed; not applicable: frozen, rebuilt,
        faults
 
@@ -47,6 +48,11 @@ The pending list (``signoff/pending``) is empty. The release runs read the
 layouts, views and reports that ``make signoff`` built in the same checkout.
 The checkout's working tree was clean after the run, so the layout pictures
 and the integration tables were rebuilt byte for byte as committed.
+
+The same release run on commit ``ee5550e``, which differs only in the
+specification's paragraph on how pins are classed and in ``.ci/run``'s
+default ``PDK_ROOT``, had given the same verdicts and every figure the same
+apart from run times (``make signoff`` 37 min 08 s).
 
 Excerpts: `glm_lane_release.txt <glm_lane_release.txt>`_ and
 `glm_top_release.txt <glm_top_release.txt>`_ (the release runs),

@@ -7,7 +7,7 @@ stuck-at test on the routed netlists of the ECO stage with our own generator
 through the real chains, and closed the coverage with one RTL change in the
 memory wrappers. The figures below come from ``make scan-test`` inside the
 release run of release 1.1 (``release_1_1.rst``), on a clean checkout of commit
-``ee5550e`` with 8 threads (``DFT_THREADS``).
+``7a16487`` with 8 threads (``DFT_THREADS``).
 
 First run: 93.6%
 ----------------

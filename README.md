@@ -1,6 +1,6 @@
 # Sitiawan-GLM
 
-**Release 1.1 is commit `ee5550e`.** It adds the block's stuck-at scan test
+**Release 1.1 is commit `7a16487`.** It adds the block's stuck-at scan test
 and the memory wrappers' test read path that the test needed. Its figures come
 from the release run on a clean checkout of that commit, recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst), and the scan test's in
@@ -27,7 +27,7 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 ## Targets and results
 
 Every figure below comes from the release run of release 1.1 on a clean
-checkout of commit `ee5550e`: one `make signoff` (37 minutes on 15 threads),
+checkout of commit `7a16487`: one `make signoff` (43 minutes on 15 threads, beside a CI run for its first 12),
 then `signoff run --release` on the lane and on the top in the same checkout
 ([runs/release_1_1.rst](runs/release_1_1.rst)). "Release run" in a row names
 that run and the check or report that gave the figure. The report excerpts
@@ -39,8 +39,8 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS** glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults | release run, `signoff run --release` (2 min 40 s) |
-| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS** glm_top: 31 passed; not applicable: frozen, rebuilt, faults | release run, `signoff run --release` (6 min 09 s) |
+| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS** glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults | release run, `signoff run --release` (2 min 53 s) |
+| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS** glm_top: 31 passed; not applicable: frozen, rebuilt, faults | release run, `signoff run --release` (5 min 44 s) |
 | Stuck-at test coverage, whole block | at least 95% | **97.18%** of the uncollapsed faults (97.34% collapsed) | release run, `make scan-test` |
 | Stuck-at fault coverage | none | 92.92% uncollapsed, 91.53% collapsed | release run, `make scan-test` |
 | Stuck-at patterns | none | 2,194 (2,177 capture, 17 shift), 0 masked bits | release run, `make scan-test` |
@@ -80,7 +80,7 @@ committed.
 
 ## Status
 
-Release 1.1 is **signed off**: on a clean checkout of commit `ee5550e`,
+Release 1.1 is **signed off**: on a clean checkout of commit `7a16487`,
 `make signoff` gave SIGNOFF PASS for `glm_lane` (30 checks) and `glm_top`
 (31 checks) with every own check, both equivalence proofs, the stuck-at scan
 test and the views' read-back passing, and `signoff run --release` then gave
@@ -164,8 +164,6 @@ Not run or not met (each with its reason in
   capacitance only.
 - The top's power counts each lane at the power of its own run, and the
   activity has no glitch power.
-- `.ci/run` takes `PDK_ROOT` from the machine's environment (`/opt/pdk`
-  here) and does not set it itself.
 
 ## Building and testing
 
