@@ -35,7 +35,7 @@ KIT_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIB_FILES="$(SLOW
 # LANE
 LANE_BUILD = $(BUILD)/glm_lane
 LANE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/,glm_pkg.sv glm_lane.sv glm_hist_fill.sv glm_hist_scan.sv \
-  glm_curve_fit.sv glm_apply.sv glm_lut_bank.sv glm_hist_ram.sv glm_lut_ram.sv glm_clock_gate.sv)
+  glm_curve_fit.sv glm_apply.sv glm_lut_bank.sv glm_hist_ram.sv glm_lut_ram.sv glm_clock_gate.sv glm_mbist.sv)
 LANE_SDC = $(PROJECT_DIR)/constraints/glm_lane.sdc
 LANE_CONFIG = $(PROJECT_DIR)/flow/glm_lane/config.mk
 LANE_DONT_USE = $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' $(LANE_CONFIG) | tr -d '\\' | sed 's/.*=//')
@@ -168,6 +168,7 @@ include signoff/scripts/equivalence.mk
 include tests/scan/scan.mk
 include dft/scan_test.mk
 include tests/memory_fold/memory_fold.mk
+include tests/mbist/mbist.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF

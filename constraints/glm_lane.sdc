@@ -41,7 +41,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT ELECTRICALS
-set lane_inputs [get_ports {rst_n bld_* app_* lut_* scan_en test_mode scan_in[*]}]
+set lane_inputs [get_ports {rst_n bld_* app_* lut_* mbist_en scan_en test_mode scan_in[*]}]
 set lane_outputs [all_outputs]
 set_load 0.020 $lane_outputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]

@@ -45,19 +45,21 @@ set_max_fanout 8 [current_design]
 set build [get_ports {build_*}]
 set apply [get_ports {apply_*}]
 set control [get_ports {scan_en test_mode scan_in[*]}]
+set memory_test_in [get_ports {mbist_en}]
 set stream_out [get_ports {corr_*}]
 set status_out [get_ports {stat_* scan_out[*]}]
+set memory_test_out [get_ports {mbist_done mbist_fail[*]}]
 
 # PORT DELAYS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "shift"} {
-  foreach group [list $build $apply $control] {
+  foreach group [list $build $apply $control $memory_test_in] {
     set_input_delay {*}$outside -max 10.0 $group
     set_input_delay {*}$outside -min 0.0 $group
   }
-  foreach group [list $stream_out $status_out] {
+  foreach group [list $stream_out $status_out $memory_test_out] {
     set_output_delay {*}$outside -max 10.0 $group
     set_output_delay {*}$outside -min 0.0 $group
   }
@@ -72,6 +74,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 $stream_out
   set_output_delay {*}$outside -max 3.3 $status_out
   set_output_delay {*}$outside -min 0.0 $status_out
+  set_input_delay {*}$outside -max 3.0 $memory_test_in
+  set_input_delay {*}$outside -min 0.0 $memory_test_in
+  set_output_delay {*}$outside -max 3.3 $memory_test_out
+  set_output_delay {*}$outside -min 0.0 $memory_test_out
 }
 
 # RESET

@@ -10,6 +10,7 @@
     "rtl/glm_curve_fit.sv",
     "rtl/glm_lut_bank.sv",
     "rtl/glm_apply.sv",
+    "rtl/glm_mbist.sv",
     "rtl/glm_lane.sv"
   ],
   "inc": [],

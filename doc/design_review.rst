@@ -12,7 +12,11 @@ checked it before the sign-off run. Rows T1 to T7 are what that review
 showed. After release 1.0 the stuck-at test showed that the logic around the
 memories could not be tested, and the memory wrappers gained a test read path
 (specification, Test). One reviewer who had only the requirements and that
-change worked it through, and rows U1 to U6 are what the review showed. The reshape also retires the premise of R10, since the macro groups
+change worked it through, and rows U1 to U6 are what the review showed.
+Release 1.2 adds a memory built-in self-test to each lane (specification,
+Memory test). One reviewer who had only the requirements and that change
+worked concrete cases through it on the RTL and a routed lane, and rows V1 to
+V12 are what the review showed. The reshape also retires the premise of R10, since the macro groups
 no longer share any height.
 
 .. list-table::
@@ -268,4 +272,64 @@ no longer share any height.
      - The new read data declaration in ``glm_lut_ram`` sat under the label
        of the enable gate.
      - Moved beside the macro.
+     - none needed
+   * - V1
+     - high
+     - If the chip holds ``mbist_en`` high through the reset that follows a test, the test starts again and blocks the start-up clear and the identity table write, while ``stat_ready`` still rises 261 cycles after the release. After a test with no reset ``stat_ready`` also stayed high over overwritten memories.
+     - ``stat_ready`` now falls at edge 1 of a test and stays low until a reset that is released with ``mbist_en`` low, so no beat is taken over tested memories.
+     - sign-off bench run ``reset`` (``stat_ready`` at edge 1); planted-fault bench run ``modes``
+   * - V2
+     - medium
+     - The port B capture gate took ``~test_mode`` in its enable, so in mode ``shift`` the timer stopped the clock there and the 64 capture registers and their chain links were timed in no mode.
+     - The gate takes the hold signal alone, and the registers load zeros in test mode instead.
+     - lane sign-off, mode ``shift``; scan shift check
+   * - V3
+     - medium
+     - With no test running the lane's workload power rose from 19.07 to 20.27 mW, mostly from the controller's free-running registers. The 28 ``*_BIST_CLK`` pins draw nothing while their enables are low.
+     - The controller's registers take a gated clock, open only while its input register is high or it is not idle. The BIST clocks stay ungated.
+     - lane sign-off (power)
+   * - V4
+     - medium
+     - The specification compared the test's power with the workload by counting active ports, but by Liberty energy a hist macro draws 4.70 mW in the test against 3.82 mW in the workload.
+     - The specification no longer claims the comparison. The test's power is to be measured from gate-level activity of a whole test.
+     - not covered: the power run on the test's activity was not made in this release
+   * - V5
+     - medium
+     - Functional timing moved: the two-port read from +0.420 to +0.350 ns and lane hold from +0.066 to +0.042 ns. Some ``*_BIST_CLK`` pins sit on another leaf of the tree than their ``*_CLK``.
+     - Accepted, with slack above zero. The specification now gives about 0.35 ns of read slack and says that the BIST clocks come from the same tree.
+     - lane sign-off (slack); own checks ``check-clock-tree`` (56 pins) and ``check-bist-timing``
+   * - V6
+     - medium
+     - About 240 functional macro inputs a lane, and the macro's own selection of them, are covered by neither the stuck-at test nor the memory test.
+     - Accepted and stated in the integration notes (Memory test).
+     - none needed
+   * - V7
+     - low
+     - A reset or ``test_mode`` in mid-test drops ``*_BIST_EN`` next to functional accesses, against the macro's rule of no access in the cycle on either side.
+     - The specification says so and why it is harmless: a reset must follow, and start-up rewrites every word.
+     - none needed
+   * - V8
+     - low
+     - The ``*_BIST_EN`` paths have no timing arc and are timed by nothing; the latest arrives 4.63 ns after the clock at the slow corner.
+     - The own check ``check-bist-timing`` reports the latest arrival at every ``*_BIST_EN`` pin and fails it at one period.
+     - own check ``check-bist-timing``
+   * - V9
+     - medium
+     - The stuck-at test was not regenerated with the controllers in, so the 95% target was unverified.
+     - The stuck-at test runs on the new netlists in ``make signoff``.
+     - ``make scan-test``
+   * - V10
+     - low
+     - The diagnosis procedure did not say how many pulses reach a flag or at what clock.
+     - The specification and the integration notes give the shift count L - 1 - p at 25 MHz, with ``test_mode`` and ``scan_en`` raised together.
+     - none needed
+   * - V11
+     - low
+     - The claim that coupling between two bits of one word is detected holds for state coupling only unless the fault model is stated.
+     - The specification now limits the claim and names the model of the planted-fault bench.
+     - planted-fault bench, kind ``bits``
+   * - V12
+     - low
+     - The integration notes still said the BIST ports were tied off, and the read slack and hold-cell figures of Timing and sizes were stale.
+     - Both documents were updated.
      - none needed

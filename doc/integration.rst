@@ -131,12 +131,12 @@ check over every flop and SRAM clock pin of the unit.
 Scan
 ----
 
-Chains 4 i to 4 i + 3 of the top pass through lane i, whose chains start at
-``scan_in[k]`` and end at ``scan_out[k]`` of the lane. Chains 16 to 19 pass
-through the top's own flops. The two stages of the reset synchronizer are not
-scanned, because the second one resets the whole unit. Shift at 25 MHz with
-``scan_en`` and ``test_mode`` high and ``rst_n`` held high. A reset must
-follow scan shift before functional use.
+Chain 4 i + k of the top passes through lane i, from the lane's
+``scan_in[k]`` to its ``scan_out[k]``, and then through a segment of the top's
+own flops. Chains 16 to 19 pass through the rest of the top's own flops. The
+two stages of the reset synchronizer are not scanned, because the second one
+resets the whole unit. Shift at 25 MHz with ``scan_en`` and ``test_mode`` high
+and ``rst_n`` held high. A reset must follow scan shift before functional use.
 
 Test
 ----
@@ -162,32 +162,47 @@ drives the block's ports as below for the whole test.
      - load data, changed at the falling edge, 0 at the capture pulse
    * - ``scan_out[19:0]``
      - unload data, read before each rising edge
-   * - ``build_*``, ``apply_*``
+   * - ``build_*``, ``apply_*``, ``mbist_en``
      - 0
-   * - ``corr_*``, ``stat_*``
+   * - ``corr_*``, ``stat_*``, ``mbist_*``
      - not observed
 
-Before the first load the chip gives a few clock pulses with ``rst_n`` high,
-so that the reset synchronizer releases. While ``test_mode`` is high every
-memory is disabled and its wrapper returns a fold of its inputs as read data
-(specification, Test). No unload bit is masked in the current pattern set,
-because with that fold no unknown value reaches a scan flop.
+Before the first load the chip gives two clock pulses, with every port as in
+shift. The two stages of the reset synchronizer are not scanned and power up
+unknown. With ``rst_n`` high each pulse moves the released value one stage on,
+so after the second pulse no flop is held in reset and the first load shifts
+in whole. While ``test_mode`` is high every memory is disabled and its wrapper
+returns a fold of its inputs as read data (specification, Test). No unload bit
+is masked in the current pattern set, because with that fold no unknown value
+reaches a scan flop.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Through
-     - Lengths
-   * - 4 i to 4 i + 3
-     - lane i
-     - 551, 551, 551 and 550
+     - Lengths with the lanes of release 1.1
+   * - 4 i + k
+     - lane i's chain k, then a segment of the top's own flops near the lane's
+       scan pins
+     - 551 or 550 in the lane and 124 or 125 in the top, 676 for chains 0
+       and 1 and 675 for the others
    * - 16 to 19
      - the top's own flops
-     - 1,173, 1,173, 1,173 and 1,171
+     - 675
 
 Every chain starts at ``scan_in[k]`` and ends at ``scan_out[k]`` with no
-inversion. ``glm_top.chains`` gives each chain's cells in order.
+inversion. The segments are sized in each build from the lanes' chains, so
+that every chain comes within one flop of the mean, and the stitch prints the
+lengths in the top's placement log. ``glm_top.chains`` gives each chain's cells
+in order.
+
+A test of P patterns on chains of at most L cells takes 2 + P (L + 1) + L
+clock cycles: the two pulses that release the reset synchronizer, a load and
+a capture pulse for each pattern, and the last unload. The report of
+``make scan-test`` gives that count. On the chains above, a routed top built
+on the lanes of release 1.1 took 2,186 patterns and 1,480,600 cycles (59.2 ms)
+at 97.19% test coverage, against 103.1 ms on the chains of release 1.1.
 
 .. list-table:: Stuck-at test of release 1.1, from ``make scan-test`` in its release run (``runs/scan_test.rst``)
    :header-rows: 1
@@ -203,12 +218,12 @@ inversion. ``glm_top.chains`` gives each chain's cells in order.
    * - patterns
      - 2,194 (2,177 capture, 17 shift)
    * - tester time at 25 MHz
-     - 2,576,929 cycles, 103.1 ms
+     - 2,576,931 cycles, 103.1 ms, on the chains of that release (1,173
+       cells at most), with the two release pulses that its report left out
 
 The test does not cover:
 
-- The memory arrays. The wrappers tie their BIST ports off, so the arrays need
-  the chip's memory test.
+- The memory arrays, which the memory test covers (Memory test).
 - About 13,200 faults that are undetectable under the test's constraints
   (AU): the reset network stuck inactive, because ``rst_n`` stays high, the
   macro pins that the fold leaves out (``A_REN``, the gated enables, the tied
@@ -272,6 +287,73 @@ without fault dropping.
 ``glm_top.report`` gives the fault counts by class for each lane and the top's
 own logic, uncollapsed and collapsed, the AU and ND faults by cause, the
 pattern count and the tester time.
+
+Memory test
+-----------
+
+Each lane carries a March C- test of its five macros, run at 120 MHz on
+``clk`` through the macros' BIST pins (specification, Memory test). The chip
+runs it with the ports below and reads the result from ``mbist_done`` and
+``mbist_fail``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value during the memory test
+   * - ``clk``
+     - 120 MHz
+   * - ``rst_n``
+     - 1
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``mbist_en``
+     - 1 from the start until the result has been read
+   * - ``build_*``, ``apply_*``
+     - any; best held low, because the test overwrites every histogram and
+       table
+   * - ``corr_tvalid``, ``stat_ready``
+     - 0; ``stat_ready`` stays low until the next reset
+   * - ``mbist_done``
+     - 1 after edge 81,928, counted from the edge at which ``mbist_en`` is
+       first sampled high, while ``mbist_en`` stays high
+   * - ``mbist_fail[3:0]``
+     - bit i high when a macro of lane i failed; final when ``mbist_done``
+       rises
+   * - other outputs
+     - undefined until the next reset
+
+The test takes 81,929 cycles, 0.683 ms at 120 MHz, and all four lanes run it
+in the same cycles. Dropping ``mbist_en`` clears ``mbist_done`` and
+``mbist_fail`` three edges later and returns every controller to idle. A
+reset must follow the test before functional use. The reset's histogram clear
+and identity table write then overwrite what the test left in the macros
+before ``stat_ready`` rises.
+
+To find which macro of a lane failed, keep ``rst_n`` high after the test,
+raise ``test_mode`` and ``scan_en`` together, with ``mbist_en`` high or low,
+and shift at 25 MHz as in the stuck-at test. A flag at position p of a chain
+of L cells appears on the chain's ``scan_out`` after L - 1 - p shift pulses.
+Each lane's five fail flags are scan flops named
+``u_lane<i>/u_mbist.fail_flag[<k>]`` in the chain definition
+(``glm_top.chains``), with k = 0 for ``u_hist0``, 1 for ``u_hist1`` and 2 to 4
+for ``u_lut0`` to ``u_lut2``. A flag keeps its value until the next test
+starts or a reset.
+
+The test detects stuck-at cells, transition faults, address decoder faults
+and unlinked coupling faults between words and between the bits of one word,
+through every port of every macro, at the corner and clock of the test. It
+does not detect:
+
+- Data retention faults, because the test has no pause.
+- Faults of the bit-mask pins and of write masking, because every mask is
+  all ones.
+- Faults of each macro's functional pins and of its functional address, data
+  and enable inputs, which the test never selects. The logic that drives them
+  is covered by the stuck-at test through the wrappers' fold.
+- Read-disturb and other dynamic faults, linked coupling and
+  pattern-sensitive faults, and faults that only simultaneous accesses to
+  both ports of a two-port macro show.
 
 Operating hazards
 -----------------

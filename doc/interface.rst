@@ -80,6 +80,19 @@ Top-level ports
      - out
      - 4
      - sticky error flags, cleared by reset
+   * - ``mbist_en``
+     - in
+     - 1
+     - runs the memory test while high; 0 in functional use
+   * - ``mbist_done``
+     - out
+     - 1
+     - memory test finished in all four lanes; low while ``mbist_en`` is low
+   * - ``mbist_fail``
+     - out
+     - 4
+     - bit i: a macro of lane i failed the memory test; sticky while
+       ``mbist_en`` is high
    * - ``scan_en``
      - in
      - 1
@@ -337,6 +350,10 @@ Every lane input and output is registered at the lane's edge. The top drives
      - in
      - 2, 8, 30
      - bank, address (test value) and word
+   * - ``mbist_en``
+     - in
+     - 1
+     - memory test request, registered with ``test_mode`` low
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -361,6 +378,14 @@ Every lane input and output is registered at the lane's edge. The top drives
      - out
      - 1
      - initialization done
+   * - ``mbist_done``
+     - out
+     - 1
+     - memory test finished; low while the input register is low
+   * - ``mbist_fail``
+     - out
+     - 1
+     - a macro of the lane failed; low while the input register is low
    * - ``scan_out``
      - out
      - 4

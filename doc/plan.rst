@@ -185,7 +185,8 @@ Tile rows g are counted from reset and never restart at a frame. At the slow
 corner the two-port macro gives read data 6.6 ns after the clock and the
 single-port one 5.1 ns, so read data is registered next to the macro behind
 nothing but the test multiplexer of its wrapper. Every ``*_DLY`` pin is tied to
-1 and every BIST pin to 0. While ``test_mode`` is high every memory enable is
+1 and every ``*_BIST_BM`` pin to all ones, and the other BIST pins belong to the
+memory test (Memory test). While ``test_mode`` is high every memory enable is
 held low, and the wrapper returns a fold of the macro's inputs in place of its
 read data (Test).
 
@@ -281,11 +282,12 @@ The clock plan allows at most 5.1 ns of insertion delay at every corner and
 trunk and 2.4 ns to the inside of a lane at the slow corner. Skew is shared as 0.25 ns
 within a lane, 0.2 ns between the four lane clock ports and 0.25 ns between the
 top's own flops and the lanes. The two-port read, through the test
-multiplexer, has about 0.42 ns of slack without useful skew, so any SRAM clock
+multiplexer, has about 0.35 ns of slack without useful skew, so any SRAM clock
 advance is at most 0.1 ns. The SRAM
 input hold time is 1.02 ns on data and 0.89 ns on address at the slow corner,
-so about 240 driven SRAM inputs a lane get hold delays, budgeted at 1,000
-delay cells a lane.
+so about 240 driven functional SRAM inputs a lane get hold delays, and the
+memory test's 310 BIST inputs on 46 shared nets get more, budgeted at 1,000
+delay cells a lane together.
 
 Floorplan
 ---------
@@ -379,9 +381,30 @@ Scan
 
 Full scan with ``sg13g2_sdfrbpq_1`` flip-flops, swapped after the floorplan
 and stitched by location after the first global placement. Each lane has four
-chains that start and end at its ports; the top has four of its own. Top
-chains 4 i to 4 i + 3 pass through lane i, and chains 16 to 19 through the
-top's own flops. No chain ends on the first stage of the reset synchronizer.
+chains that start and end at its ports. Top chain 4 i + k enters lane i at its
+``scan_in[k]``, and from the lane's ``scan_out[k]`` it runs through a segment
+of the top's own flops to the top's ``scan_out[4 i + k]``. Chains 16 to 19 hold
+the rest of the top's own flops. No chain ends on the first stage of the reset
+synchronizer.
+
+The segments balance the chains. With F scan flops of the top's own and lane
+chains of n(k) flops, the mean chain is M = (4 (n(0) + n(1) + n(2) + n(3)) + F)
+/ 20. The segment after lane chain k holds about M - n(k) flops, and chains 16
+to 19 share what is left, so every chain holds M rounded down or up. The
+longest chain must stay within 5% of M. The lanes of release 1.1 have chains
+of 551, 551, 551 and 550 flops and the top has 4,690 of its own, so M is
+675.1, the segments hold 124 or 125 flops and the longest chain 676, against
+1,173 when the top's own flops made four chains alone. Only a lane chain
+longer than 1.05 M, which no segment can shorten, breaks the limit, and the
+stitch then warns.
+
+The top sees a lane only as a hardened block, so the lane's stitch writes its
+chain lengths into a file beside its placement results, and the top's stitch
+sizes the segments from that file. A lane that gains scan flops (the memory
+test controller adds 100 to 200 a lane) changes the segments at the next top
+build, with no change to the top's flow. Each segment takes the top's flops
+nearest to its lane's ``scan_out[k]`` pin, which sits on the lane's west edge,
+and is walked from its end nearest that pin.
 
 Shift runs at 25 MHz (40 ns) with ``test_mode`` high and ``rst_n`` held high,
 and a reset must follow shift before functional use. In mode ``shift`` only
@@ -422,14 +445,23 @@ as read data, and the registers behind it capture that fold:
    * - Wrapper
      - Read data bits in test mode
    * - ``glm_hist_ram``
-     - ``a_wdata ^ b_wdata``, with ``b_addr`` on bits 8:0, ``a_enable`` on 9,
-       ``b_enable`` on 10, ``a_write`` on 11 and ``a_addr`` on 24:16 folded in
+     - ``a_wdata ^ b_wdata ^ bist_wdata``, with ``b_addr`` on bits 8:0,
+       ``a_enable`` on 9, ``b_enable`` on 10, ``a_write`` on 11,
+       ``bist_select`` on 12, ``bist_a_enable`` on 13, ``bist_b_enable`` on 14,
+       ``hold`` on 15, ``a_addr ^ bist_addr`` on 24:16, ``bist_write`` on 25
+       and ``bist_read`` on 26 folded in
    * - ``glm_lut_ram``
-     - ``wdata``, with ``addr`` on bits 7:0, ``write`` on 28 and ``enable``
+     - ``wdata ^ bist_wdata``, with ``addr`` on bits 7:0, ``bist_addr`` on
+       15:8, ``bist_select`` on 16, ``bist_enable`` on 17, ``bist_write`` on
+       18, ``bist_read`` on 19, ``hold`` on 20, ``write`` on 28 and ``enable``
        on 29 folded in
 
-Every folded bit lands on a bit that the fill registers or the bank registers
-keep.
+The BIST inputs are folded as the controller drives them, ahead of the gates
+that hold them low in test mode, and ``hold`` ahead of its OR with
+``test_mode``. Every folded bit lands on a bit that the fill registers or the
+bank registers keep, and both keep all 32 bits. The port B capture
+registers of the hist macros see no capture pulse, because their clock gate is
+shut in test mode, so no scan flop captures a macro output.
 
 Some pins are classed by what the capture can show:
 
@@ -453,3 +485,244 @@ block, the flat top with its four lanes, counted over the uncollapsed faults.
 Test coverage is the detected faults over all faults less those that are
 undetectable in the circuit itself. The scan test generation notes define the
 fault classes and the model.
+
+Memory test
+-----------
+
+Each lane has a memory built-in self-test controller, ``glm_mbist``, that
+tests the lane's five macros at speed on ``clk`` through their own BIST pins.
+The chip starts the test by raising ``mbist_en`` with ``rst_n`` high and
+``test_mode`` low, and holds it high. The test needs no other input, and a
+reset must follow it before functional use.
+
+Access
+~~~~~~
+
+A macro's ``*_BIST_EN`` pin selects its ``*_BIST_MEN``, ``*_BIST_WEN``,
+``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM`` and
+``*_BIST_CLK`` pins in place of the functional ones, inside the macro, so no
+multiplexer enters the functional address, data and enable paths. Every
+``*_BIST_CLK`` pin takes the same clock as the port's ``*_CLK`` pin, from the
+same tree. The ``*_BIST_BM`` pins are tied to all ones. The controller drives
+the other BIST pins from registers, shared by the macros of one group, and the
+wrapper holds ``*_BIST_EN``, ``*_BIST_MEN``, ``*_BIST_WEN`` and ``*_BIST_REN``
+low while ``test_mode`` is high. The address and data pins keep their last
+value after a test, which the macro ignores while ``*_BIST_EN`` is low. With
+its enables low a ``*_BIST_CLK`` pin draws no internal power in the kit's
+Liberty, so the BIST clocks are not gated. The controller's own registers take
+their clock through a clock gate that is open while its input register is
+high or it is not idle.
+
+``*_BIST_EN`` has no timing arc in the kit's Liberty, so it changes only while
+every enable of the port, functional and BIST, is low, and at least one whole
+cycle before the first BIST access. To keep the functional enables low around
+those edges, the wrapper gates them with a hold signal from the controller in
+the same gate that applies ``test_mode``.
+
+The read data of every port is captured in the cycle after the read by a
+register next to the macro, and compared with the expected word in the
+following cycle. Port A of every macro uses the read data register that
+already follows its wrapper (the table banks' register gains the two top
+bits), so the functional read path is unchanged. Port B of a hist macro gets a
+32-bit register of its own on ``B_DOUT``, behind a clock gate that is open
+only while the hold signal is high. In test mode these registers load zeros,
+so scan never captures the macro's unknown outputs. A mismatch sets the
+macro's sticky fail flag in the controller.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- on every word, with a read and a write each taking one
+cycle and no idle cycle anywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Address order
+     - Operations at each address
+     - Cycles
+   * - 0
+     - up
+     - write D
+     - N
+   * - 1
+     - up
+     - read D, write ~D
+     - 2 N
+   * - 2
+     - up
+     - read ~D, write D
+     - 2 N
+   * - 3
+     - down
+     - read D, write ~D
+     - 2 N
+   * - 4
+     - down
+     - read ~D, write D
+     - 2 N
+   * - 5
+     - up
+     - read D
+     - N
+
+A pass runs the six elements once, in 10 N cycles, with one data background
+D, one write port and one read port. The backgrounds are 0x00000000,
+0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF and 0x0000FFFF, numbered 0 to
+5. Any two bits i and j of a word differ in some bit k of their indices, and
+background k + 1 gives them different values. With the solid background, and
+with D and ~D, every pair of bits of a word is written and read in all four
+combinations, which is what coupling between bits of one word needs.
+
+The macros are tested in two groups, one after the other. The macros of a
+group receive the same operation in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - N
+     - Passes, in order
+     - Cycles
+   * - 1
+     - ``u_hist0``, ``u_hist1``
+     - 512
+     - for each background 0 to 5: port A writes and reads, then port B
+       writes and reads; then background 0 with port B writing and port A
+       reading
+     - 13 x 5,120 = 66,560
+   * - 2
+     - ``u_lut0``, ``u_lut1``, ``u_lut2``
+     - 256
+     - for each background 0 to 5: port A writes and reads
+     - 6 x 2,560 = 15,360
+
+The test takes T = 81,920 operation cycles. In each cycle either both hist
+macros or all three table macros take one access, and the rest of the lane
+is idle. Its power is to be measured from the gate-level activity of a
+whole test and compared with the peak workload's.
+
+Sequence
+~~~~~~~~
+
+Edges are counted from edge 0, the rising edge at which ``glm_top`` first
+samples ``mbist_en`` high. Every lane follows the same sequence in the same
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - top input register of ``mbist_en`` high
+   * - 1
+     - lane input register high; ``corr_tvalid`` and ``stat_ready`` are low
+       from this edge on
+   * - 2
+     - controller leaves idle; the hold signal rises, so the functional memory
+       enables are low from this edge on; the five fail flags are cleared
+   * - 3
+     - ``*_BIST_EN`` of all seven ports rises
+   * - 4 + k
+     - operation k (k = 0 to T - 1) is driven on the BIST pins, and the macro
+       performs it at edge 5 + k
+   * - e + 1, e + 2
+     - a read performed at edge e is captured at e + 1 and compared at e + 2
+   * - 4 + T
+     - every ``*_BIST_MEN`` is low
+   * - 5 + T
+     - ``*_BIST_EN`` falls
+   * - 6 + T
+     - the hold signal falls; the last compare
+   * - 7 + T
+     - lane ``mbist_done`` high
+   * - 8 + T = 81,928
+     - top ``mbist_done`` high, and ``mbist_fail`` final
+
+``mbist_done`` stays high while ``mbist_en`` stays high. ``mbist_fail[i]`` is
+lane i's OR of its fail flags, registered in the lane and again at the top,
+so it rises two edges after the first failing compare and then stays high
+while ``mbist_en`` is high. A fault-free block gives ``mbist_done`` high and
+``mbist_fail`` zero after edge 81,928, which is 81,929 cycles or 0.683 ms at
+120 MHz.
+
+Mode changes
+~~~~~~~~~~~~
+
+- ``mbist_en`` rising in mid-traffic. ``stat_ready`` falls at edge 1 and
+  stays low until the next reset, so no beat is taken from edge 2 on. Build
+  pixels, apply beats and table writes already taken keep flowing through the
+  functional logic, but from edge 2 their memory accesses are dropped and the
+  test overwrites every word, so the histograms, tables and every output other
+  than ``corr_tvalid``, ``stat_ready`` and the ``mbist_`` outputs are
+  undefined until the next reset. ``corr_tvalid`` is
+  low after every edge from edge 1 to edge f, the first edge at which the top
+  samples ``mbist_en`` low, and follows the apply beats again from edge
+  f + 1.
+- ``mbist_en`` falling. Let edge f be the first at which the top samples it
+  low. The lane input register falls at f + 1. At f + 2 the controller
+  launches no further operation, drops the compares still in flight and
+  clears the lane's ``mbist_done`` and ``mbist_fail``. ``*_BIST_EN`` falls at
+  f + 3, the hold signal at f + 4, and the controller is idle from f + 4.
+  The top's ``mbist_done`` and ``mbist_fail`` are low after edge f + 3. The
+  same applies after a finished test. The fail flags keep their values until
+  the next test starts, so scan can unload them (Diagnosis).
+- ``rst_n`` falling in mid-test. The reset clears the controller, its flags
+  and the ``mbist_`` outputs at once, so every BIST enable pin falls with it.
+  After the release, each lane clears both histograms and writes the identity
+  table into every bank before ``stat_ready`` rises (Start-up), so nothing
+  that the test left in a macro can reach an output. The first beat taken
+  after ``stat_ready`` rises is processed as after any reset. The reset
+  drops ``*_BIST_EN`` in whatever cycle it comes, next to functional
+  accesses, which the macro's rule of no access in the cycle on either side
+  of that edge forbids. This is harmless, because the start-up clear and
+  table write rewrite every word. If ``mbist_en`` is still high when the
+  reset is released, the test starts again and ``stat_ready`` stays low.
+- ``test_mode`` rising in mid-test. The wrappers hold every BIST enable pin
+  low at once. The lane input register takes ``mbist_en & ~test_mode``,
+  so with t the first edge at which ``test_mode`` is high, it
+  falls at t and the rest follows as above one edge earlier: no operation
+  after t + 1, ``*_BIST_EN`` low at t + 2, idle from t + 3, and the top's
+  ``mbist_done`` and ``mbist_fail`` low after t + 2. If ``test_mode`` falls
+  while ``mbist_en`` is still high, the test starts again from the beginning
+  once the controller is idle. As with a reset, ``*_BIST_EN`` then falls next
+  to functional accesses, and a reset must follow.
+- A new test starts at the first edge at which the controller is idle and
+  the lane input register is high. After a drop at f the controller is idle
+  from f + 4, so dropping ``mbist_en`` for one cycle restarts the test with
+  its edge 2 at f + 5.
+
+Diagnosis
+~~~~~~~~~
+
+Each lane's controller has one sticky fail flag a macro, in this order:
+``u_hist0``, ``u_hist1``, ``u_lut0``, ``u_lut1``, ``u_lut2``. The flags are
+scan flip-flops, and they keep their value until the next test starts or a
+reset. To find the failing macro, keep ``rst_n`` high after the test, raise
+``test_mode`` and ``scan_en`` together and shift at 25 MHz as in the stuck-at
+test. The chain table that comes with the test files gives each flag's chain
+and position p, and a chain of length L shows the flag on its ``scan_out``
+after L - 1 - p shift pulses.
+
+What the test detects
+~~~~~~~~~~~~~~~~~~~~~
+
+March C- detects every stuck-at cell, every transition fault, every address
+decoder fault (no cell, no address, one address reaching several cells,
+several addresses reaching one cell) and every unlinked idempotent,
+inversion and state coupling fault between cells of different words. The
+backgrounds extend state coupling faults to two bits of one word. Inversion
+and idempotent coupling between two bits of one word are detected where the
+victim's change outlasts the write that triggers it, which is how the
+planted-fault bench models them. Every port writes and reads every word, and
+the cross pass writes through port B and reads through port A.
+
+It does not detect data retention faults (there is no pause), faults of the
+bit-mask pins and write masking (the masks are all ones), read-disturb and
+other dynamic faults, linked coupling and pattern-sensitive faults, faults
+that only a simultaneous access to both ports shows, or faults of a macro's
+functional pins, which the test never selects. The logic that drives those
+pins is covered by the stuck-at test through the wrappers' fold (Test).

@@ -5,7 +5,7 @@
 # the aim for a floorplan and for a placement with its repair buffers.
 set targets {
   glm_top {
-    sides {west {build_* apply_* clk rst_n scan_en test_mode scan_in*} east {corr_* stat_* scan_out*}}
+    sides {west {build_* apply_* clk rst_n scan_en test_mode scan_in* mbist_en} east {corr_* stat_* scan_out* mbist_done mbist_fail*}}
     side_band {u_lane1 u_lane2}
     halo 10.0
     macros {glm_lane 4}

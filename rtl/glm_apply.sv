@@ -19,7 +19,17 @@ module glm_apply (
   input  logic [29:0] lut_data,
   output logic        cor_valid,
   output logic [9:0]  cor_pixel,
-  output logic        init_done
+  output logic        init_done,
+  input  logic        bist_hold,
+  input  logic        bist_select,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  input  logic        bist_check,
+  input  logic [31:0] bist_expected,
+  output logic [2:0]  bist_mismatch
 );
 
   // TABLES
@@ -32,6 +42,7 @@ module glm_apply (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .bist_hold       (bist_hold),
     .read_valid      (app_valid & ~app_bypass),
     .read_addr       (app_pixel),
     .read_bank_upper (app_bank_hi),
@@ -45,7 +56,16 @@ module glm_apply (
     .upper_right     (upper_right),
     .lower_left      (lower_left),
     .lower_right     (lower_right),
-    .init_done       (init_done)
+    .init_done       (init_done),
+    .bist_select     (bist_select),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_addr       (bist_addr),
+    .bist_wdata      (bist_wdata),
+    .bist_check      (bist_check),
+    .bist_expected   (bist_expected),
+    .bist_mismatch   (bist_mismatch)
   );
 
   // VALID PIPELINE

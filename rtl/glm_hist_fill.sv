@@ -4,6 +4,7 @@ module glm_hist_fill
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
 
   input  logic        pixel_valid,
@@ -28,7 +29,20 @@ module glm_hist_fill
   input  logic        scan_write_enable,
   input  logic [8:0]  scan_write_addr,
   output logic [25:0] hist0_counts,
-  output logic [25:0] hist1_counts
+  output logic [25:0] hist1_counts,
+
+  input  logic        bist_hold,
+  input  logic        bist_select,
+  input  logic        bist_a_enable,
+  input  logic        bist_b_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  input  logic        bist_check_a,
+  input  logic        bist_check_b,
+  input  logic [31:0] bist_expected,
+  output logic [1:0]  bist_mismatch
 );
 
   // POWER-UP CLEAR
@@ -226,6 +240,8 @@ module glm_hist_fill
   logic [31:0] b_data1;
   logic [31:0] hist0_rdata;
   logic [31:0] hist1_rdata;
+  logic [31:0] hist0_b_rdata;
+  logic [31:0] hist1_b_rdata;
 
   assign fill_read0 = address_valid & ~address_sel;
   assign fill_read1 = address_valid & address_sel;
@@ -245,29 +261,47 @@ module glm_hist_fill
   assign b_data1 = fill_write1 ? new_word : '0;
 
   glm_hist_ram u_hist0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .a_enable  (a_enable0),
-    .a_write   (clearing),
-    .a_addr    (a_addr0),
-    .a_wdata   ('0),
-    .a_rdata   (hist0_rdata),
-    .b_enable  (b_enable0),
-    .b_addr    (b_addr0),
-    .b_wdata   (b_data0)
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .hold          (bist_hold),
+    .a_enable      (a_enable0),
+    .a_write       (clearing),
+    .a_addr        (a_addr0),
+    .a_wdata       ('0),
+    .a_rdata       (hist0_rdata),
+    .b_enable      (b_enable0),
+    .b_addr        (b_addr0),
+    .b_wdata       (b_data0),
+    .b_rdata       (hist0_b_rdata),
+    .bist_select   (bist_select),
+    .bist_a_enable (bist_a_enable),
+    .bist_b_enable (bist_b_enable),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata)
   );
 
   glm_hist_ram u_hist1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .a_enable  (a_enable1),
-    .a_write   (clearing),
-    .a_addr    (a_addr1),
-    .a_wdata   ('0),
-    .a_rdata   (hist1_rdata),
-    .b_enable  (b_enable1),
-    .b_addr    (b_addr1),
-    .b_wdata   (b_data1)
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .hold          (bist_hold),
+    .a_enable      (a_enable1),
+    .a_write       (clearing),
+    .a_addr        (a_addr1),
+    .a_wdata       ('0),
+    .a_rdata       (hist1_rdata),
+    .b_enable      (b_enable1),
+    .b_addr        (b_addr1),
+    .b_wdata       (b_data1),
+    .b_rdata       (hist1_b_rdata),
+    .bist_select   (bist_select),
+    .bist_a_enable (bist_a_enable),
+    .bist_b_enable (bist_b_enable),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata)
   );
 
   // READ DATA REGISTERS
@@ -279,5 +313,32 @@ module glm_hist_fill
   // Counts never exceed 4096, so the scan takes 13 bits of each half.
   assign hist0_counts = {hist0_word[28:16], hist0_word[12:0]};
   assign hist1_counts = {hist1_word[28:16], hist1_word[12:0]};
+
+  // MEMORY TEST CAPTURE AND COMPARE
+  // Port A is checked in the read data registers. Port B gets registers of
+  // its own on the raw read data, clocked only while a test runs. In test mode
+  // they load zeros, so scan never captures the macro's unknown outputs. The
+  // gate itself does not see test_mode, or the timer would stop the shift
+  // clock there.
+  logic        capture_clk;
+  logic [31:0] hist0_b_word;
+  logic [31:0] hist1_b_word;
+
+  glm_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (bist_hold),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    hist0_b_word <= hist0_b_rdata & {32{~test_mode}};
+    hist1_b_word <= hist1_b_rdata & {32{~test_mode}};
+  end
+
+  assign bist_mismatch[0] = (bist_check_a & (hist0_word != bist_expected))
+                          | (bist_check_b & (hist0_b_word != bist_expected));
+  assign bist_mismatch[1] = (bist_check_a & (hist1_word != bist_expected))
+                          | (bist_check_b & (hist1_b_word != bist_expected));
 
 endmodule

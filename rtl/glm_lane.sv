@@ -28,6 +28,8 @@ module glm_lane
   input  logic [7:0]  lut_addr,
   input  logic [29:0] lut_data,
 
+  input  logic        mbist_en,
+
   input  logic        scan_en,
   input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -40,6 +42,8 @@ module glm_lane
   output logic        cor_valid,
   output logic [9:0]  cor_pixel,
   output logic        cfg_ready,
+  output logic        mbist_done,
+  output logic        mbist_fail,
   output logic [3:0]  scan_out
 );
 
@@ -64,6 +68,7 @@ module glm_lane
   logic [1:0]  table_bank;
   logic [7:0]  table_addr;
   logic [29:0] table_data;
+  logic        mbist_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,11 +76,13 @@ module glm_lane
       build_abort <= 1'b0;
       apply_valid <= 1'b0;
       table_valid <= 1'b0;
+      mbist_request <= 1'b0;
     end else begin
       build_valid <= bld_valid;
       build_abort <= bld_abort;
       apply_valid <= app_valid;
       table_valid <= lut_valid;
+      mbist_request <= mbist_en & ~test_mode;
     end
   end
 
@@ -96,6 +103,48 @@ module glm_lane
     table_data <= lut_data;
   end
 
+  // MEMORY TEST CONTROLLER
+  logic        bist_hold;
+  logic        bist_select;
+  logic        bist_hist_a_enable;
+  logic        bist_hist_b_enable;
+  logic        bist_lut_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_wdata;
+  logic        bist_check_hist_a;
+  logic        bist_check_hist_b;
+  logic        bist_check_lut;
+  logic [31:0] bist_expected;
+  logic [1:0]  hist_mismatch;
+  logic [2:0]  lut_mismatch;
+  logic        test_done;
+  logic        test_fail;
+
+  glm_mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (mbist_request),
+    .hold          (bist_hold),
+    .bist_select   (bist_select),
+    .hist_a_enable (bist_hist_a_enable),
+    .hist_b_enable (bist_hist_b_enable),
+    .lut_enable    (bist_lut_enable),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .check_hist_a  (bist_check_hist_a),
+    .check_hist_b  (bist_check_hist_b),
+    .check_lut     (bist_check_lut),
+    .expected_word (bist_expected),
+    .mismatch      ({lut_mismatch, hist_mismatch}),
+    .done          (test_done),
+    .fail          (test_fail)
+  );
+
   // HISTOGRAM FILL
   logic        clear_done;
   logic        scan_request;
@@ -114,6 +163,7 @@ module glm_lane
   glm_hist_fill u_fill (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .pixel_valid             (build_valid),
     .pixel_ref               (build_ref),
@@ -134,7 +184,19 @@ module glm_lane
     .scan_write_enable       (scan_write_enable),
     .scan_write_addr         (scan_write_addr),
     .hist0_counts            (hist0_counts),
-    .hist1_counts            (hist1_counts)
+    .hist1_counts            (hist1_counts),
+    .bist_hold               (bist_hold),
+    .bist_select             (bist_select),
+    .bist_a_enable           (bist_hist_a_enable),
+    .bist_b_enable           (bist_hist_b_enable),
+    .bist_write              (bist_write),
+    .bist_read               (bist_read),
+    .bist_addr               (bist_addr),
+    .bist_wdata              (bist_wdata),
+    .bist_check_a            (bist_check_hist_a),
+    .bist_check_b            (bist_check_hist_b),
+    .bist_expected           (bist_expected),
+    .bist_mismatch           (hist_mismatch)
   );
 
   // PERCENTILE SCAN
@@ -192,24 +254,34 @@ module glm_lane
   logic       init_done;
 
   glm_apply u_apply (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .app_valid   (apply_valid),
-    .app_pixel   (apply_pixel),
-    .app_x       (apply_x),
-    .app_y       (apply_y),
-    .app_bank_hi (apply_bank_hi),
-    .app_bank_lo (apply_bank_lo),
-    .app_bypass  (apply_bypass),
-    .lut_valid   (table_valid),
-    .lut_bank    (table_bank),
-    .lut_addr    (table_addr),
-    .lut_data    (table_data),
-    .cor_valid   (corrected_valid),
-    .cor_pixel   (corrected_pixel),
-    .init_done   (init_done)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .app_valid     (apply_valid),
+    .app_pixel     (apply_pixel),
+    .app_x         (apply_x),
+    .app_y         (apply_y),
+    .app_bank_hi   (apply_bank_hi),
+    .app_bank_lo   (apply_bank_lo),
+    .app_bypass    (apply_bypass),
+    .lut_valid     (table_valid),
+    .lut_bank      (table_bank),
+    .lut_addr      (table_addr),
+    .lut_data      (table_data),
+    .cor_valid     (corrected_valid),
+    .cor_pixel     (corrected_pixel),
+    .init_done     (init_done),
+    .bist_hold     (bist_hold),
+    .bist_select   (bist_select),
+    .bist_enable   (bist_lut_enable),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_addr     (bist_addr[7:0]),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check_lut),
+    .bist_expected (bist_expected),
+    .bist_mismatch (lut_mismatch)
   );
 
   // OUTPUT REGISTERS
@@ -218,10 +290,14 @@ module glm_lane
       crv_valid <= 1'b0;
       cor_valid <= 1'b0;
       cfg_ready <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
     end else begin
       crv_valid <= curve_valid;
       cor_valid <= corrected_valid;
       cfg_ready <= clear_done & init_done;
+      mbist_done <= test_done;
+      mbist_fail <= test_fail;
     end
   end
 

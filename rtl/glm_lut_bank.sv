@@ -3,6 +3,7 @@ module glm_lut_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        bist_hold,
   input  logic        read_valid,
   input  logic [7:0]  read_addr,
   input  logic [1:0]  read_bank_upper,
@@ -16,7 +17,16 @@ module glm_lut_bank (
   output logic [9:0]  upper_right,
   output logic [9:0]  lower_left,
   output logic [9:0]  lower_right,
-  output logic        init_done
+  output logic        init_done,
+  input  logic        bist_select,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  input  logic        bist_check,
+  input  logic [31:0] bist_expected,
+  output logic [2:0]  bist_mismatch
 );
 
   // ADDRESS REGISTER AND INIT COUNTER
@@ -93,41 +103,70 @@ module glm_lut_bank (
   logic [31:0] macro_rdata [3];
 
   glm_lut_ram u_lut0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (init_active | write_here[0] | read_enable[0]),
-    .write     (init_active | write_here[0]),
-    .addr      (macro_addr[0]),
-    .wdata     (macro_wdata[0]),
-    .rdata     (macro_rdata[0])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .hold        (bist_hold),
+    .enable      (init_active | write_here[0] | read_enable[0]),
+    .write       (init_active | write_here[0]),
+    .addr        (macro_addr[0]),
+    .wdata       (macro_wdata[0]),
+    .rdata       (macro_rdata[0]),
+    .bist_select (bist_select),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
   );
 
   glm_lut_ram u_lut1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (init_active | write_here[1] | read_enable[1]),
-    .write     (init_active | write_here[1]),
-    .addr      (macro_addr[1]),
-    .wdata     (macro_wdata[1]),
-    .rdata     (macro_rdata[1])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .hold        (bist_hold),
+    .enable      (init_active | write_here[1] | read_enable[1]),
+    .write       (init_active | write_here[1]),
+    .addr        (macro_addr[1]),
+    .wdata       (macro_wdata[1]),
+    .rdata       (macro_rdata[1]),
+    .bist_select (bist_select),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
   );
 
   glm_lut_ram u_lut2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (init_active | write_here[2] | read_enable[2]),
-    .write     (init_active | write_here[2]),
-    .addr      (macro_addr[2]),
-    .wdata     (macro_wdata[2]),
-    .rdata     (macro_rdata[2])
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .hold        (bist_hold),
+    .enable      (init_active | write_here[2] | read_enable[2]),
+    .write       (init_active | write_here[2]),
+    .addr        (macro_addr[2]),
+    .wdata       (macro_wdata[2]),
+    .rdata       (macro_rdata[2]),
+    .bist_select (bist_select),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
   );
 
   // READ DATA REGISTER
-  logic [29:0] read_data [3];
+  // Bits 31:30 are read only by the memory test.
+  logic [31:0] read_data [3];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
-      read_data[b] <= macro_rdata[b][29:0];
+      read_data[b] <= macro_rdata[b];
+    end
+  end
+
+  // MEMORY TEST COMPARE
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      bist_mismatch[b] = bist_check & (read_data[b] != bist_expected);
     end
   end
 

@@ -12,19 +12,26 @@ module glm_stream_out
   input  logic [LUT_BITS-1:0] cor_pixel [LANES],
   input  logic [LANES-1:0]    cfg_ready,
   input  logic [3:0]          error_event,
+  input  logic                mbist_request,
+  input  logic [LANES-1:0]    lane_mbist_done,
+  input  logic [LANES-1:0]    lane_mbist_fail,
 
   output logic                corr_tvalid,
   output logic [39:0]         corr_tdata,
   output logic                corr_tuser,
   output logic                corr_tlast,
   output logic                stat_ready,
-  output logic [3:0]          stat_error
+  output logic [3:0]          stat_error,
+  output logic                mbist_done,
+  output logic [LANES-1:0]    mbist_fail
 );
 
   // Lane input register to lane output register, matching the lanes.
   localparam int LANE_STAGES = 7;
 
   // BEAT DELAY LINE
+  // No beat leaves while the memory test is requested, because the lanes'
+  // memories no longer answer.
   logic [LANE_STAGES-1:0] valid_delay;
   logic [LANE_STAGES-1:0] first_delay;
   logic [LANE_STAGES-1:0] last_delay;
@@ -35,7 +42,7 @@ module glm_stream_out
       corr_tvalid <= 1'b0;
     end else begin
       valid_delay <= {valid_delay[LANE_STAGES-2:0], app_valid};
-      corr_tvalid <= valid_delay[LANE_STAGES-1];
+      corr_tvalid <= valid_delay[LANE_STAGES-1] & ~mbist_request;
     end
   end
 
@@ -56,17 +63,33 @@ module glm_stream_out
   end
 
   // STATUS
+  // A memory test overwrites every histogram and table, so the unit stays
+  // not ready from the test's request until the next reset.
   logic [LANES-1:0] ready_sample;
+  logic             memory_tested;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_sample <= '0;
+      memory_tested <= 1'b0;
       stat_ready <= 1'b0;
       stat_error <= '0;
     end else begin
       ready_sample <= cfg_ready;
-      stat_ready <= &ready_sample;
+      memory_tested <= memory_tested | mbist_request;
+      stat_ready <= &ready_sample & ~memory_tested & ~mbist_request;
       stat_error <= stat_error | error_event;
+    end
+  end
+
+  // MEMORY TEST STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= '0;
+    end else begin
+      mbist_done <= &lane_mbist_done;
+      mbist_fail <= lane_mbist_fail;
     end
   end
 

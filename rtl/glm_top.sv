@@ -23,10 +23,14 @@ module glm_top
   output logic        stat_ready,
   output logic [3:0]  stat_error,
 
+  input  logic        mbist_en,
+  output logic        mbist_done,
+  output logic [3:0]  mbist_fail,
+
   input  logic        scan_en,
   input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0] scan_in,                  // chains 16 to 19 are stitched in layout
+  input  logic [19:0] scan_in,                  // the top's flops join the chains in layout
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0] scan_out
 );
@@ -48,6 +52,16 @@ module glm_top
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
+
+  // MEMORY TEST REQUEST
+  logic mbist_request;
+
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n)
+      mbist_request <= 1'b0;
+    else
+      mbist_request <= mbist_en;
+  end
 
   // INPUT STREAMS
   logic        write_min_count;
@@ -206,6 +220,8 @@ module glm_top
   logic [LANES-1:0]    cor_valid;
   logic [LUT_BITS-1:0] cor_pixel [LANES];
   logic [LANES-1:0]    cfg_ready;
+  logic [LANES-1:0]    lane_mbist_done;
+  logic [LANES-1:0]    lane_mbist_fail;
 
   glm_lane u_lane0 (
     .clk            (clk),
@@ -228,6 +244,7 @@ module glm_top
     .lut_bank       (lut_bank),
     .lut_addr       (lut_addr),
     .lut_data       (lut_data[0]),
+    .mbist_en       (mbist_request),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
@@ -237,6 +254,8 @@ module glm_top
     .cor_valid      (cor_valid[0]),
     .cor_pixel      (cor_pixel[0]),
     .cfg_ready      (cfg_ready[0]),
+    .mbist_done     (lane_mbist_done[0]),
+    .mbist_fail     (lane_mbist_fail[0]),
     .scan_out       (scan_out[3:0])
   );
 
@@ -261,6 +280,7 @@ module glm_top
     .lut_bank       (lut_bank),
     .lut_addr       (lut_addr),
     .lut_data       (lut_data[1]),
+    .mbist_en       (mbist_request),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
@@ -270,6 +290,8 @@ module glm_top
     .cor_valid      (cor_valid[1]),
     .cor_pixel      (cor_pixel[1]),
     .cfg_ready      (cfg_ready[1]),
+    .mbist_done     (lane_mbist_done[1]),
+    .mbist_fail     (lane_mbist_fail[1]),
     .scan_out       (scan_out[7:4])
   );
 
@@ -294,6 +316,7 @@ module glm_top
     .lut_bank       (lut_bank),
     .lut_addr       (lut_addr),
     .lut_data       (lut_data[2]),
+    .mbist_en       (mbist_request),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
@@ -303,6 +326,8 @@ module glm_top
     .cor_valid      (cor_valid[2]),
     .cor_pixel      (cor_pixel[2]),
     .cfg_ready      (cfg_ready[2]),
+    .mbist_done     (lane_mbist_done[2]),
+    .mbist_fail     (lane_mbist_fail[2]),
     .scan_out       (scan_out[11:8])
   );
 
@@ -327,6 +352,7 @@ module glm_top
     .lut_bank       (lut_bank),
     .lut_addr       (lut_addr),
     .lut_data       (lut_data[3]),
+    .mbist_en       (mbist_request),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
@@ -336,29 +362,37 @@ module glm_top
     .cor_valid      (cor_valid[3]),
     .cor_pixel      (cor_pixel[3]),
     .cfg_ready      (cfg_ready[3]),
+    .mbist_done     (lane_mbist_done[3]),
+    .mbist_fail     (lane_mbist_fail[3]),
     .scan_out       (scan_out[15:12])
   );
 
-  // The top's own chains are stitched in layout.
+  // The top's own chains, and the segments of its flops that lengthen the
+  // lanes' chains, are stitched in layout.
   assign scan_out[19:16] = 4'd0;
 
   // OUTPUT STREAM
   glm_stream_out u_stream_out (
-    .clk         (clk),
-    .rst_n       (sync_rst_n),
-    .app_valid   (app_valid),
-    .app_first   (app_first),
-    .app_last    (app_last),
-    .cor_valid   (cor_valid),
-    .cor_pixel   (cor_pixel),
-    .cfg_ready   (cfg_ready),
-    .error_event ({packet_error, curve_refused | window_error, apply_error, build_error}),
-    .corr_tvalid (corr_tvalid),
-    .corr_tdata  (corr_tdata),
-    .corr_tuser  (corr_tuser),
-    .corr_tlast  (corr_tlast),
-    .stat_ready  (stat_ready),
-    .stat_error  (stat_error)
+    .clk             (clk),
+    .rst_n           (sync_rst_n),
+    .app_valid       (app_valid),
+    .app_first       (app_first),
+    .app_last        (app_last),
+    .cor_valid       (cor_valid),
+    .cor_pixel       (cor_pixel),
+    .cfg_ready       (cfg_ready),
+    .error_event     ({packet_error, curve_refused | window_error, apply_error, build_error}),
+    .mbist_request   (mbist_request),
+    .lane_mbist_done (lane_mbist_done),
+    .lane_mbist_fail (lane_mbist_fail),
+    .corr_tvalid     (corr_tvalid),
+    .corr_tdata      (corr_tdata),
+    .corr_tuser      (corr_tuser),
+    .corr_tlast      (corr_tlast),
+    .stat_ready      (stat_ready),
+    .stat_error      (stat_error),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail)
   );
 
 endmodule

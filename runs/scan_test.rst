@@ -1,13 +1,13 @@
 Stuck-at scan test
 ==================
 
-Release 1.0 paid for full scan but had no pattern set. We built the block's
-stuck-at test on the routed netlists of the ECO stage with our own generator
-(``dft/atpg``, on KyuPy and a SAT solver), applied its patterns to the gates
-through the real chains, and closed the coverage with one RTL change in the
-memory wrappers. The figures below come from ``make scan-test`` inside the
-release run of release 1.1 (``release_1_1.rst``), on a clean checkout of commit
-``7a16487`` with 8 threads (``DFT_THREADS``).
+Release 1.0 paid for full scan but had no pattern set. The block's stuck-at
+test was generated on the routed netlists of the ECO stage by the project's own
+generator (``dft/atpg``, on KyuPy and a SAT solver), its patterns were applied
+to the gates through the real chains, and the coverage was closed with one RTL
+change in the memory wrappers. The figures below come from ``make scan-test``
+inside the release run of release 1.1 (``release_1_1.rst``), on a clean checkout
+of commit ``7a16487`` with 8 threads (``DFT_THREADS``).
 
 First run: 93.6%
 ----------------

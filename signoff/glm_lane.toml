@@ -50,3 +50,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MEMORY TEST WITH PLANTED FAULTS
+# The planted faults need the kit's memory models from inside, which the sign-off bench may not reach, so
+# they run in a bench of their own. Its catches count in ordinary runs, not at a release.
+[[extra_bench]]
+top = "glm_mbist_tb"
+files = ["tests/mbist/glm_mbist_tb.sv"]
+plusargs = ["+fault0=hist0:stuck +fault1=lut1:stuck +fault2=hist1:transition_a",
+            "+fault1=hist1:transition_b +fault2=lut2:transition +fault3=hist0:alias_a",
+            "+fault0=hist1:alias_b +fault2=lut0:alias +fault3=hist0:bits_a",
+            "+fault0=hist0:bits_b +fault1=lut2:bits +fault3=hist1:words_a",
+            "+fault0=lut1:words +fault1=hist0:words_b +fault2=lut0:transition",
+            "+sequence=modes +fault1=hist0:stuck +fault3=lut2:bits",
+            "+sequence=stops +fault0=hist1:words_b +fault2=lut0:stuck"]

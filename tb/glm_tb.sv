@@ -26,6 +26,9 @@ module glm_tb;
   logic        corr_tlast;
   logic        stat_ready;
   logic [3:0]  stat_error;
+  logic        mbist_en = 1'b0;
+  logic        mbist_done;
+  logic [3:0]  mbist_fail;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [19:0] scan_in = '0;
@@ -48,6 +51,9 @@ module glm_tb;
     .corr_tlast   (corr_tlast),
     .stat_ready   (stat_ready),
     .stat_error   (stat_error),
+    .mbist_en     (mbist_en),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in),
@@ -129,6 +135,11 @@ module glm_tb;
 
   inline_packet_t inline_packets [$];
 
+  // mbist_en rises with the pixel beat at this position, and falls again after the given cycles
+  int          rise_frame = -1;
+  int          rise_position = -1;
+  int          rise_cycles = 0;
+
   // BUILD PROGRAM
   localparam int CMD_FRAME = 0;
   localparam int CMD_PACKET = 1;
@@ -139,6 +150,9 @@ module glm_tb;
   localparam int CMD_STATUS = 6;
   localparam int CMD_WAIT_APPLY = 7;
   localparam int CMD_REFUSE = 8;
+  localparam int CMD_MBIST = 9;
+  localparam int CMD_TEST_MODE = 10;
+  localparam int CMD_IDLE_AFTER_MODE = 11;
 
   typedef struct {
     int          kind;
@@ -266,6 +280,86 @@ module glm_tb;
   int last_output_edge = -1;
   int ready_cycles_max = 0;
 
+  // MEMORY TEST TIMELINE
+  // Edge n of these functions is the edge that samples the inputs driven before it. The top registers
+  // mbist_en, the lane registers it with test_mode low, and the controller leaves idle at the next edge.
+  localparam int TEST_OPERATIONS = 81920;
+  localparam int MBIST_IDLE = 0;
+  localparam int MBIST_RUNNING = 1;
+  localparam int MBIST_STOPPING = 2;
+
+  int mbist_state = MBIST_IDLE;
+  bit mbist_top_request = 0;
+  bit mbist_lane_request = 0;
+  int mbist_start = 0;              // edge at which the controller left idle
+  int mbist_stop = 0;
+  bit mbist_lane_done = 0;
+  bit mbist_done_expected = 0;      // top output after the last edge
+  bit mbist_done_before = 0;
+  int mbist_tests_done = 0;
+  int mbist_tests_expected = 0;
+
+  function automatic void mbist_edge(input int edge_number);
+    bit lane_request_before;
+    if (!rst_n || edge_number < release_edge + 2) begin
+      mbist_state = MBIST_IDLE;
+      mbist_top_request = 0;
+      mbist_lane_request = 0;
+      mbist_lane_done = 0;
+      mbist_done_expected = 0;
+      return;
+    end
+    mbist_done_expected = mbist_lane_done;
+    lane_request_before = mbist_lane_request;
+    mbist_lane_request = mbist_top_request & ~test_mode;
+    mbist_top_request = mbist_en;
+    case (mbist_state)
+      MBIST_IDLE:
+        if (lane_request_before) begin
+          mbist_state = MBIST_RUNNING;
+          mbist_start = edge_number;
+        end
+      MBIST_RUNNING:
+        if (!lane_request_before) begin
+          mbist_state = MBIST_STOPPING;
+          mbist_stop = edge_number;
+        end
+      default:
+        if (edge_number == mbist_stop + 2)
+          mbist_state = MBIST_IDLE;
+    endcase
+    mbist_lane_done = mbist_state == MBIST_RUNNING && edge_number >= mbist_start + TEST_OPERATIONS + 5;
+  endfunction
+
+  // MODE CHANGES
+  bit outputs_undefined = 0;        // from a rise of mbist_en to the next reset
+  int undefined_from = 0;           // sampling edge after edge 0 of the first test
+  int blank_from = 0;               // sampling edges at which corr_tvalid must be low
+  int blank_to = -1;
+  int mode_edge = 0;
+  int mbist_drop_edge = -1;
+
+  function automatic void set_mbist(input bit value);
+    if (value == mbist_en)
+      return;
+    mbist_en = value;
+    mode_edge = now;
+    if (value) begin
+      if (!outputs_undefined)
+        undefined_from = now + 1;
+      outputs_undefined = 1;
+      blank_from = now + 2;
+      blank_to = 1 << 30;
+    end
+    else
+      blank_to = now + 1;
+  endfunction
+
+  function automatic void set_test_mode(input bit value);
+    test_mode = value;
+    mode_edge = now;
+  endfunction
+
   function automatic void observe();
     if (!rst_n) begin
       if (checking) begin
@@ -276,11 +370,18 @@ module glm_tb;
         if (stat_error !== 4'b0000)
           fail($sformatf("stat_error %b in reset", stat_error));
       end
+      if (checking && (mbist_done !== 1'b0 || mbist_fail !== 4'b0000))
+        fail($sformatf("mbist_done %b mbist_fail %b in reset", mbist_done, mbist_fail));
       ready_seen = 0;
       return;
     end
     if (!checking)
       return;
+    observe_memory_test();
+    if (outputs_undefined && now >= undefined_from) begin
+      observe_during_test();
+      return;
+    end
 
     // ready and status
     // Both edges count as sampling edges, as the apply latency does: rst_n is
@@ -335,6 +436,43 @@ module glm_tb;
       end
     end
   endfunction
+
+  function automatic void observe_memory_test();
+    if (mbist_done !== mbist_done_expected)
+      fail($sformatf("mbist_done %b, expected %b (controller left idle at edge %0d)", mbist_done,
+                     mbist_done_expected, mbist_start));
+    if (mbist_done_expected && !mbist_done_before)
+      mbist_tests_done++;
+    mbist_done_before = mbist_done_expected;
+    if (mbist_fail !== 4'b0000)
+      fail($sformatf("mbist_fail %b on fault-free memories", mbist_fail));
+  endfunction
+
+  // From edge 0 of a test the data outputs and stat_error are undefined until the next reset, and
+  // stat_ready is low after edge 1, so the beats of edges 0 and 1 are the last ones taken. Their
+  // corrected beats still come out 10 cycles later, except after edges 1 to f of a test, where f is
+  // the first edge that samples mbist_en low again.
+  function automatic void observe_during_test();
+    bit due;
+    if (stat_ready !== (now < undefined_from + 1))
+      fail($sformatf("stat_ready %b in the memory test, expected %b", stat_ready, now < undefined_from + 1));
+    due = model.expected.size() > 0 && model.expected[0].edge_taken + LATENCY == now;
+    if (due)
+      void'(model.expected.pop_front());
+    if (now >= blank_from && now <= blank_to) begin
+      if (corr_tvalid !== 1'b0)
+        fail("corr_tvalid high while the memory test holds it low");
+    end
+    else if (corr_tvalid !== due)
+      fail($sformatf("corr_tvalid %b around the memory test, expected %b", corr_tvalid, due));
+  endfunction
+
+  // The reset clears the memory test outputs without waiting for a clock edge.
+  always @(negedge rst_n) begin
+    #0.5;
+    if (checking && (mbist_done !== 1'b0 || mbist_fail !== 4'b0000))
+      fail($sformatf("mbist_done %b mbist_fail %b just after rst_n fell", mbist_done, mbist_fail));
+  end
 
   // STREAM PLAYERS
   int  command_index = 0;
@@ -399,6 +537,10 @@ module glm_tb;
     int row;
     int beat;
     int defect;
+    if (frame == rise_frame && build_position == rise_position && !mbist_en) begin
+      set_mbist(1'b1);
+      mbist_drop_edge = now + rise_cycles;
+    end
     if (build_inline_next < inline_packets.size() && inline_packets[build_inline_next].frame == frame
         && inline_packets[build_inline_next].position == build_position) begin
       next_build_valid = 1'b1;
@@ -508,6 +650,7 @@ module glm_tb;
             command_count = command.value;
             rst_n = 1'b0;
             reset_count++;
+            outputs_undefined = 0;
             model_error_seen |= model.error_flags;
             model.reset();
             apply_reset_abort();
@@ -550,6 +693,20 @@ module glm_tb;
         CMD_REFUSE: begin
           model.refuse_tables = command.value[0];
           command_index++;
+        end
+        CMD_MBIST: begin
+          set_mbist(command.value[0]);
+          command_index++;
+        end
+        CMD_TEST_MODE: begin
+          set_test_mode(command.value[0]);
+          command_index++;
+        end
+        CMD_IDLE_AFTER_MODE: begin
+          if (now >= mode_edge + command.value)
+            command_index++;
+          else
+            return;
         end
         default: command_index++;
       endcase
@@ -637,6 +794,18 @@ module glm_tb;
     add_command(CMD_REFUSE, -1, int'(value), '0);
   endfunction
 
+  function automatic void mbist(input bit value);
+    add_command(CMD_MBIST, -1, int'(value), '0);
+  endfunction
+
+  function automatic void test_mode_to(input bit value);
+    add_command(CMD_TEST_MODE, -1, int'(value), '0);
+  endfunction
+
+  function automatic void idle_after_mode(input int cycles);
+    add_command(CMD_IDLE_AFTER_MODE, -1, cycles, '0);
+  endfunction
+
   // Two back-to-back frames of three tile rows with a lag of 160 rows.
   function automatic void run_workload();
     int first;
@@ -692,8 +861,66 @@ module glm_tb;
     cycle_limit = 9 * TILE + lag_rows * 64 + 3000;
   endfunction
 
+  // Memory tests after a reset, then a reset in the middle of one and traffic behind it. The first test
+  // starts with a packet while the second build frame is in its second tile row and the apply stream
+  // reads the first frame, and stops again while both streams still drive beats. The second is cut by
+  // test_mode, starts over when test_mode falls and runs to done. The planted-fault bench holds the
+  // restarts and stops that need the inside of the lanes.
+  //
+  // Table 2 is written from about 810 cycles after the last pixel of its tile row, so the rise at
+  // 940 lands in the middle of the 256 words. The ports do not show the write: the planted-fault
+  // bench raises mbist_en on a table write that it sees inside the lane.
+  localparam int RISE_POSITION = 64 * 64 + 940;   // beat of the second frame
+  localparam int RISE_CYCLES = 1200;
+
+  function automatic void add_memory_tests();
+    int first;
+    int second;
+    int after;
+    wait_apply(apply_program.size());
+    idle(100);
+    reset_in_run(4);
+    wait_ready();
+    send_packet(3, 2);
+    idle(2);
+    first = add_frame(PATTERN_TEXTURE, seed * 16 + 12, 2 * 64);
+    second = add_frame(PATTERN_TEXTURE, seed * 16 + 13, 2 * 64);
+    rise_frame = second;
+    rise_position = RISE_POSITION;
+    rise_cycles = RISE_CYCLES;
+    send_inline_packet(second, RISE_POSITION / 64, RISE_POSITION % 64, 1, 24);
+    send_frame(first);
+    send_frame(second);
+    apply_paired(first, 128, 2 * 64);
+    wait_apply(apply_program.size());
+    idle(20);
+
+    // test_mode in mid-test, then a whole test from its fall, held high after done
+    mbist(1);
+    idle_after_mode(500);
+    test_mode_to(1);
+    idle(10);
+    test_mode_to(0);
+    idle_after_mode(TEST_OPERATIONS + 8 + 100);
+    mbist(0);
+    idle(10);
+
+    // reset in mid-test, then traffic
+    mbist(1);
+    idle_after_mode(3000);
+    mbist(0);
+    reset_in_run(4);
+    wait_ready();
+    send_packet(3, 1);
+    idle(4);
+    after = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 64);
+    send_frame(after);
+    apply_paired(after, 128, 64);
+    mbist_tests_expected = 1;
+  endfunction
+
   // Reset in the middle of both streams; the apply stream starts its next frame
-  // first, so that frame is unpaired.
+  // first, so that frame is unpaired. The memory tests follow.
   function automatic void run_reset();
     int first;
     int second;
@@ -722,8 +949,9 @@ module glm_tb;
     send_frame(fourth);
     apply_paired(third, 128, 64);
     apply_paired(fourth, 128, 64);
+    add_memory_tests();
     expected_error = 2;
-    cycle_limit = 32000;
+    cycle_limit = 160000;
   endfunction
 
   // Packets before the first frame, inside frames and between back-to-back frames.
@@ -1035,9 +1263,12 @@ module glm_tb;
       observe();
       if (reset_low_edges >= 2)
         checking = 1;
+      if (now == mbist_drop_edge)
+        set_mbist(1'b0);
       build_step();
       apply_step();
-      if (rst_n && ready_seen) begin
+      mbist_edge(now);
+      if (rst_n && ready_seen && !(outputs_undefined && now > undefined_from)) begin
         model.build(now, next_build_valid, next_build_data, next_build_user, next_build_last);
         model.apply(now, next_apply_valid, next_apply_data, next_apply_user, next_apply_last);
       end
@@ -1071,6 +1302,8 @@ module glm_tb;
     if ((model.error_flags | model_error_seen) != expected_error)
       fail($sformatf("bench model flags %b, run expects %b", 4'(model.error_flags | model_error_seen),
                      4'(expected_error)));
+    if (mbist_tests_done != mbist_tests_expected)
+      fail($sformatf("%0d memory tests finished, run expects %0d", mbist_tests_done, mbist_tests_expected));
     if (model.apply_beats_taken > 0) begin
       if (latency_min != LATENCY || latency_max != LATENCY)
         fail($sformatf("apply latency from %0d to %0d cycles", latency_min, latency_max));
@@ -1085,9 +1318,9 @@ module glm_tb;
       else
         $display("FIGURE pairs_per_cycle 0.0");
     end
-    $display("run %s seed %0d: %0d cycles, %0d build pairs, %0d apply beats, %0d of %0d pixels changed, ready after %0d cycles",
+    $display("run %s seed %0d: %0d cycles, %0d build pairs, %0d apply beats, %0d of %0d pixels changed, ready after %0d cycles, memory test done %0d times",
              test_name, seed, cycle, model.build_pairs_taken, model.apply_beats_taken, model.pixels_changed,
-             4 * model.apply_beats_taken, ready_cycles_max);
+             4 * model.apply_beats_taken, ready_cycles_max, mbist_tests_done);
     if (failures == 0)
       $display("BENCH PASS");
     else begin

@@ -82,6 +82,10 @@ step scan_test_selftest make scan-test-selftest
 step memory_fold make memory-fold
 step memory_fold_selftest make memory-fold-selftest
 
+# MEMORY TEST: PLANTED FAULTS ON RTL AND THE BENCH'S SELF-TEST
+step mbist_faults make mbist-faults
+step mbist_faults_selftest make mbist-faults-selftest
+
 echo "ci: failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,15 @@
+import os
+import pathlib
+
 import numba
 import numpy as np
 from kyupy import logic, logic_sim
 from kyupy.logic_sim import LogicSim4V
+
+# Without NUMBA_CACHE_DIR the cache lands beside this file, in the source tree, so a run that names
+# no folder caches under build/. The setting must be made before the kernels below are declared.
+numba.config.CACHE_DIR = os.environ.setdefault(
+    'NUMBA_CACHE_DIR', str(pathlib.Path(__file__).resolve().parents[2] / 'build' / 'numba'))
 
 # The four-valued kernel is compiled once into the cache folder, not in every run.
 c_prop_4v_cpu = numba.njit(cache=True)(logic_sim.c_prop_4v_cpu.py_func)

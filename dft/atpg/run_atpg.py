@@ -448,6 +448,8 @@ def main():
     model_errors = cellcheck.plain_flop_inputs(constrained)
     if model_errors:
         raise SystemExit('; '.join(model_errors))
+    pulses = report.release_pulses(constrained)
+    log(f'reset release: {pulses} clock pulses settle the flops that are not scanned')
 
     chain_list = chains.trace(constrained, config['scan_in'], config['scan_out'])
     log(f'chains: {len(chain_list)}, lengths {",".join(str(len(entry[3])) for entry in chain_list)}')
@@ -490,7 +492,7 @@ def main():
 
     causes = report.causes(constrained, faults, generator, inputs, simulator)
     masked = write_outputs(out, top, constrained, inputs, chain_list, generator, faults, causes, simulator, args.detections)
-    summary = report.summary(top, flat, faults, generator, causes, chain_list, masked, structural)
+    summary = report.summary(top, flat, faults, generator, causes, chain_list, masked, structural, pulses)
     (out / f'{top}.report').write_text(summary)
     print(summary, end='')
     generator.pool.close()

@@ -49,7 +49,7 @@ set group_top [expr {[um [lindex $hist_boxes 0 1]] - $halo}]
 set west_groups {
   {lut_valid lut_bank[*] lut_addr[*] lut_data[*]}
   {app_valid app_bypass app_pixel[*] app_x[*] app_y[*] app_bank_hi[*] app_bank_lo[*]}
-  {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
+  {clk rst_n scan_en test_mode scan_in[*] scan_out[*] mbist_en mbist_done mbist_fail}
   {crv_valid crv_index[*] crv_point[*] cfg_ready}
 }
 foreach group $west_groups {

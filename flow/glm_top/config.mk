@@ -55,14 +55,18 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/trunks.tcl
 
 # SCAN
-# Chains 0 to 15 pass through the lanes in the RTL. The top's own flops make
-# chains 16 to 19, stitched by location once the cells are placed, because
-# the pins are fixed at the floorplan and the pass without them is skipped.
+# Chains 0 to 15 pass through the lanes in the RTL. After the lane, each one
+# runs through a segment of the top's flops near the lane's scan pins, long
+# enough to bring it to the mean length, and the rest of the top's flops make
+# chains 16 to 19. The stitch runs once the cells are placed, because the pins
+# are fixed at the floorplan and the pass without them is skipped. The lane's
+# chain lengths come from the file that the lane's own stitch leaves.
 export POST_FLOORPLAN_TCL = $(GLM_ROOT)/flow/common/scan_swap.tcl
 export SCAN_STITCH_TCL = $(GLM_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_ports.tcl
 export SCAN_IN_PORTS = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUT_PORTS = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+export SCAN_LANE_CHAINS ?= $(GLM_BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/scan_chains.txt
 
 # The synchronizer's second stage resets the whole unit. Scanned, it would
 # reset every chain in the middle of a shift, so both stages stay plain flops.

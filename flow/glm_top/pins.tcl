@@ -15,7 +15,7 @@ set west_pins [concat \
   [bus_bits apply_tdata 0 15] \
   build_tvalid [bus_bits build_tuser 0 1] build_tlast \
   apply_tvalid apply_tuser apply_tlast \
-  clk rst_n scan_en test_mode \
+  clk rst_n scan_en test_mode mbist_en \
   [bus_bits scan_in 0 19] \
   [bus_bits build_tdata 32 63] \
   [bus_bits apply_tdata 16 31]]
@@ -24,6 +24,7 @@ set east_pins [concat \
   [bus_bits corr_tdata 0 19] \
   corr_tvalid corr_tuser corr_tlast \
   stat_ready [bus_bits stat_error 0 3] \
+  mbist_done [bus_bits mbist_fail 0 3] \
   [bus_bits scan_out 0 19] \
   [bus_bits corr_tdata 20 39]]
 

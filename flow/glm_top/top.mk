@@ -14,8 +14,12 @@ TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/glm_top/base
 # top's GDS holds the lane as an empty cell.
 LANE_GDS ?= $(shell sed -n 's/^gds = "\(.*\)"/\1/p' $(PROJECT_DIR)/signoff/glm_lane.toml | head -n 1)
 LANE_GDS_ARGS = $(if $(wildcard $(PROJECT_DIR)/$(LANE_GDS)),ADDITIONAL_GDS=$(PROJECT_DIR)/$(LANE_GDS),GDS_ALLOW_EMPTY=glm_lane)
+# The lane's stitch leaves its chain lengths, from which the top sizes the segments of its own flops
+# that follow each lane chain.
+LANE_CHAINS = $(LANE_RESULTS)/scan_chains.txt
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_BUILD) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_ABSTRACT) $(LANE_GDS_ARGS)
+  WORK_HOME=$(TOP_BUILD) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_ABSTRACT) $(LANE_GDS_ARGS) \
+  SCAN_LANE_CHAINS=$(LANE_CHAINS)
 
 # The lanes are black boxes of the top, known by their views alone.
 LANE_VIEW_LEF = $(LANE_ABSTRACT)/glm_lane.lef
@@ -34,9 +38,13 @@ $(TOP_BUILD)/stamps/synth.sum: FORCE
 
 $(TOP_BUILD)/stamps/flow.sum: STAMP_TEXT =
 $(TOP_BUILD)/stamps/flow.sum: STAMP_FILES = $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_LEF) $(LANE_VIEW_SLOW) \
-  $(LANE_VIEW_FAST) $(wildcard flow/glm_top/*) $(wildcard flow/common/*) tools/tools.mk
-$(TOP_BUILD)/stamps/flow.sum: FORCE $(TOP_NETLIST)
+  $(LANE_VIEW_FAST) $(LANE_CHAINS) $(wildcard flow/glm_top/*) $(wildcard flow/common/*) tools/tools.mk
+$(TOP_BUILD)/stamps/flow.sum: FORCE $(TOP_NETLIST) $(LANE_CHAINS)
 	$(update_stamp)
+
+# The top never builds the lane, so a lane placed before its stitch wrote the file stops here.
+$(LANE_CHAINS):
+	@echo "$@ is missing: the lane's placement (make lane-place) writes it"; exit 1
 
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.sum

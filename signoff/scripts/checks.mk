@@ -15,7 +15,7 @@ UTIL_FLOORPLAN ?= $(BUILD)/glm_lane/glm_lane_floorplan.def
 LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-flat-timing check-clock-tree check-ir-em check-utilization check-scripts-selftest signoff-checks
+.PHONY: check-flat-timing check-clock-tree check-bist-timing check-ir-em check-utilization check-scripts-selftest signoff-checks
 
 check-flat-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
@@ -24,6 +24,10 @@ check-flat-timing:
 check-clock-tree:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/clock_tree \
 	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh clock_tree
+
+check-bist-timing:
+	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/bist_timing \
+	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh bist_timing
 
 # The top's layout holds the lanes as blocks, so their view gives the shapes of its supply pins there.
 check-ir-em:
@@ -41,7 +45,7 @@ check-utilization:
 check-scripts-selftest:
 	SELFTEST_OUT=$(CHECKS_BUILD)/selftest OPENROAD=$(CHECKS_OPENROAD) $(CHECKS)/selftest.sh
 
-signoff-checks: check-utilization check-flat-timing check-clock-tree check-ir-em
+signoff-checks: check-utilization check-flat-timing check-clock-tree check-bist-timing check-ir-em
 
 # LANE FEED POINTS
 # The lane's sign-off feeds its supply where the top's trunks land on its TopMetal1 straps. The committed list is

@@ -5,7 +5,8 @@ set clock_name [setting CLOCK_NAME clk]
 set max_insertion [setting CLOCK_MAX_INSERTION 5.1]
 set max_skew [setting CLOCK_MAX_SKEW 0.7]
 set sram_pattern [setting CLOCK_SRAM_PATTERN RM_IHPSG13_*]
-set sram_pins [setting CLOCK_SRAM_PINS 28]
+set sram_pins [setting CLOCK_SRAM_PINS 56]
+set sram_clock_names [setting CLOCK_SRAM_CLOCK_PINS {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}]
 
 proc arrival {pin kind} {
   set value [get_property $pin arrival_${kind}_rise]
@@ -53,7 +54,7 @@ foreach pin $every {
 # The SRAM clock pins are found from the macros, so that one the clock misses still counts.
 set expected {}
 foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ $sram_pattern"] {
-  foreach name {A_CLK B_CLK} {
+  foreach name $sram_clock_names {
     set pin [get_pins -quiet [get_full_name $macro]/$name]
     if {[llength $pin]} {
       lappend expected [get_full_name $pin]

@@ -11,8 +11,12 @@ case $check in
     modes=${FLAT_MODES:-"func"}
     corners=${FLAT_CORNERS:-"slow typ fast"}
     ;;
+  bist_timing)
+    modes=${FLAT_MODES:-"func"}
+    corners=${FLAT_CORNERS:-"slow fast"}
+    ;;
   *)
-    echo "usage: $0 flat_timing|clock_tree"
+    echo "usage: $0 flat_timing|clock_tree|bist_timing"
     echo "FAIL flat_sta"
     exit 2
     ;;

@@ -96,7 +96,7 @@ flat() {
   local name=$2
   shift 2
   env SIGNOFF_TOP="$work/$name/top" SIGNOFF_LANE="$work/$name/lane" FLAT_OUT="$work/$name/$check" \
-    FLAT_SDC="$cases/timing/glm_top.sdc" CLOCK_SRAM_PINS=4 FLAT_THREADS=1 "$@" "$here/flat_sta.sh" "$check"
+    FLAT_SDC="$cases/timing/glm_top.sdc" CLOCK_SRAM_PINS=4 CLOCK_SRAM_CLOCK_PINS="A_CLK B_CLK" FLAT_THREADS=1 "$@" "$here/flat_sta.sh" "$check"
 }
 sta_case sta_good top.spef lane.spef
 sta_case sta_long_net top.spef lane_long_net.spef
@@ -113,6 +113,11 @@ expect fail flat_timing_unjoined flat flat_timing sta_unjoined FLAT_MODES=func F
 expect pass clock_tree_good flat clock_tree sta_good
 expect fail clock_tree_slow_branch flat clock_tree sta_slow_branch FLAT_CORNERS=slow
 expect fail clock_tree_sram_count flat clock_tree sta_good FLAT_CORNERS=slow CLOCK_SRAM_PINS=28
+# The small design's macros leave their BIST clocks open, which must count as missed.
+expect fail clock_tree_bist_open flat clock_tree sta_good FLAT_CORNERS=slow CLOCK_SRAM_PINS=8 "CLOCK_SRAM_CLOCK_PINS=A_CLK A_BIST_CLK"
+
+# The small design has no memory test, so the BIST path groups are empty and must fail.
+expect fail bist_timing_no_paths flat bist_timing sta_good FLAT_CORNERS=slow
 
 if [ $failed -ne 0 ]; then
   echo "FAIL selftest"

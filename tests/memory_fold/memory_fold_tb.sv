@@ -5,6 +5,7 @@ module memory_fold_tb;
 
   logic clk = 1'b0;
   logic test_mode = 1'b0;
+  logic hold = 1'b0;
   int errors = 0;
   int checks = 0;
   bit corrupt = 1'b0;
@@ -20,18 +21,35 @@ module memory_fold_tb;
   logic        b_enable = 1'b0;
   logic [8:0]  b_addr = '0;
   logic [31:0] b_wdata = '0;
+  logic [31:0] b_rdata;
+  logic        hist_bist_select = 1'b0;
+  logic        bist_a_enable = 1'b0;
+  logic        bist_b_enable = 1'b0;
+  logic        hist_bist_write = 1'b0;
+  logic        hist_bist_read = 1'b0;
+  logic [8:0]  hist_bist_addr = '0;
+  logic [31:0] hist_bist_wdata = '0;
 
   glm_hist_ram u_hist (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .a_enable  (a_enable),
-    .a_write   (a_write),
-    .a_addr    (a_addr),
-    .a_wdata   (a_wdata),
-    .a_rdata   (a_rdata),
-    .b_enable  (b_enable),
-    .b_addr    (b_addr),
-    .b_wdata   (b_wdata)
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .hold          (hold),
+    .a_enable      (a_enable),
+    .a_write       (a_write),
+    .a_addr        (a_addr),
+    .a_wdata       (a_wdata),
+    .a_rdata       (a_rdata),
+    .b_enable      (b_enable),
+    .b_addr        (b_addr),
+    .b_wdata       (b_wdata),
+    .b_rdata       (b_rdata),
+    .bist_select   (hist_bist_select),
+    .bist_a_enable (bist_a_enable),
+    .bist_b_enable (bist_b_enable),
+    .bist_write    (hist_bist_write),
+    .bist_read     (hist_bist_read),
+    .bist_addr     (hist_bist_addr),
+    .bist_wdata    (hist_bist_wdata)
   );
 
   // TABLE WRAPPER
@@ -40,33 +58,58 @@ module memory_fold_tb;
   logic [7:0]  addr = '0;
   logic [31:0] wdata = '0;
   logic [31:0] rdata;
+  logic        bist_select = 1'b0;
+  logic        bist_enable = 1'b0;
+  logic        bist_write = 1'b0;
+  logic        bist_read = 1'b0;
+  logic [7:0]  bist_addr = '0;
+  logic [31:0] bist_wdata = '0;
 
   glm_lut_ram u_lut (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (enable),
-    .write     (write),
-    .addr      (addr),
-    .wdata     (wdata),
-    .rdata     (rdata)
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .hold        (hold),
+    .enable      (enable),
+    .write       (write),
+    .addr        (addr),
+    .wdata       (wdata),
+    .rdata       (rdata),
+    .bist_select (bist_select),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
   );
 
   // EXPECTED FOLDS
   function automatic logic [31:0] hist_fold();
     logic [31:0] word;
-    word = a_wdata ^ b_wdata;
+    word = a_wdata ^ b_wdata ^ hist_bist_wdata;
     word[8:0] ^= b_addr;
     word[9] ^= a_enable;
     word[10] ^= b_enable;
     word[11] ^= a_write;
-    word[24:16] ^= a_addr;
+    word[12] ^= hist_bist_select;
+    word[13] ^= bist_a_enable;
+    word[14] ^= bist_b_enable;
+    word[15] ^= hold;
+    word[24:16] ^= a_addr ^ hist_bist_addr;
+    word[25] ^= hist_bist_write;
+    word[26] ^= hist_bist_read;
     return word;
   endfunction
 
   function automatic logic [31:0] table_fold();
     logic [31:0] word;
-    word = wdata;
+    word = wdata ^ bist_wdata;
     word[7:0] ^= addr;
+    word[15:8] ^= bist_addr;
+    word[16] ^= bist_select;
+    word[17] ^= bist_enable;
+    word[18] ^= bist_write;
+    word[19] ^= bist_read;
+    word[20] ^= hold;
     word[28] ^= write;
     word[29] ^= enable;
     return word;
@@ -117,9 +160,16 @@ module memory_fold_tb;
       b_addr = 9'($urandom);
       a_wdata = $urandom;
       b_wdata = $urandom;
+      {hist_bist_select, bist_a_enable, bist_b_enable, hist_bist_write, hist_bist_read} = 5'($urandom);
+      hist_bist_addr = 9'($urandom);
+      hist_bist_wdata = $urandom;
       {enable, write} = 2'($urandom);
       addr = 8'($urandom);
       wdata = $urandom;
+      {bist_select, bist_enable, bist_write, bist_read} = 4'($urandom);
+      bist_addr = 8'($urandom);
+      bist_wdata = $urandom;
+      hold = 1'($urandom);
       #1;
       expect_word("histogram fold", a_rdata, hist_fold());
       expect_word("table fold", rdata, table_fold());

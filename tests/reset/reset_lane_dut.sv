@@ -3,13 +3,15 @@ module reset_dut (
   input  logic       clk,
   input  logic       rst_n,
   output logic       ready,
-  output logic [7:0] controls,
-  output string      names [8]
+  output logic [15:0] controls,
+  output string       names [16]
 );
 
   logic crv_valid;
   logic cor_valid;
   logic cfg_ready;
+  logic mbist_done;
+  logic mbist_fail;
 
   glm_lane dut (
     .clk            (clk),
@@ -32,6 +34,7 @@ module reset_dut (
     .lut_bank       ('0),
     .lut_addr       ('0),
     .lut_data       ('0),
+    .mbist_en       (1'b0),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        ('0),
@@ -41,11 +44,14 @@ module reset_dut (
     .cor_valid      (cor_valid),
     .cor_pixel      (),
     .cfg_ready      (cfg_ready),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
     .scan_out       ()
   );
 
   assign ready = cfg_ready;
-  assign controls = {5'b0, cfg_ready, cor_valid, crv_valid};
-  assign names = '{"crv_valid", "cor_valid", "cfg_ready", "", "", "", "", ""};
+  assign controls = {11'b0, mbist_fail, mbist_done, cfg_ready, cor_valid, crv_valid};
+  assign names = '{"crv_valid", "cor_valid", "cfg_ready", "mbist_done", "mbist_fail", "", "", "", "", "", "", "", "",
+                   "", "", ""};
 
 endmodule

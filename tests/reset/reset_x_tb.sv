@@ -10,8 +10,8 @@ module reset_x_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic ready;
-  logic [7:0] controls;
-  string names [8];
+  logic [15:0] controls;
+  string names [16];
 
   reset_dut dut (
     .clk      (clk),
@@ -28,7 +28,7 @@ module reset_x_tb;
   int cycle;
   int unknown_cycles;
   int ready_cycle = -1;
-  logic [7:0] reported;
+  logic [15:0] reported;
 
   initial begin
     reported = '0;
@@ -65,7 +65,7 @@ module reset_x_tb;
   task automatic check_known();
     logic any;
     any = 1'b0;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 16; index++) begin
       if (names[index] != "" && $isunknown(controls[index])) begin
         any = 1'b1;
         if (!reported[index]) begin

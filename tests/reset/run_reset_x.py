@@ -12,7 +12,7 @@ SIMULATE = ROOT / 'tools' / 'four_state_sim.sh'
 sys.path.insert(0, str(ROOT / 'tests'))
 from kit_models import CELL_DIR, SRAM_MODELS  # noqa: E402
 LANE_RTL = ['glm_pkg', 'glm_clock_gate', 'glm_hist_ram', 'glm_lut_ram', 'glm_hist_fill', 'glm_hist_scan',
-            'glm_curve_fit', 'glm_lut_bank', 'glm_apply', 'glm_lane']
+            'glm_curve_fit', 'glm_lut_bank', 'glm_apply', 'glm_mbist', 'glm_lane']
 TOP_RTL = LANE_RTL + ['glm_reset_sync', 'glm_config', 'glm_stream_in', 'glm_curve_collect', 'glm_lut_expand',
                       'glm_stream_out', 'glm_top']
 

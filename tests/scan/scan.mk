@@ -32,13 +32,11 @@ $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST): PNR_THREADS = $(SCAN_THREADS)
 
 # SHIFT
 # The expected lengths are the ones that the stitch printed, so a chain of another length fails.
-# Top chains 0 to 15 are the lanes' chains in order, and 16 to 19 the top's own.
+# The top's stitch prints all 20 chains, each lane chain with the segment of top flops after it.
 stitched_lengths = $(shell sed -n 's/^scan chain [0-9]*: \([0-9]*\) flops.*/\1/p' $(1) 2>/dev/null | paste -sd, -)
 scan_lane_lengths = $(call stitched_lengths,$(SCAN_LANE_LOG))
 scan_top_lengths = $(call stitched_lengths,$(SCAN_TOP_LOG))
-scan_comma := ,
-scan_top_list = $(subst $(eval) ,$(scan_comma),$(strip $(foreach lane,0 1 2 3,$(scan_lane_lengths)) $(scan_top_lengths)))
-scan_top_expect = $(if $(and $(scan_lane_lengths),$(scan_top_lengths)),--expect $(scan_top_list))
+scan_top_expect = $(if $(scan_top_lengths),--expect $(scan_top_lengths))
 
 scan-shift-lane: $(SCAN_LANE_NETLIST)
 	$(SCAN_SHIFT) glm_lane 4 $< $(if $(scan_lane_lengths),--expect $(scan_lane_lengths))

@@ -17,7 +17,8 @@ import netlist  # noqa: E402
 import run_scan_shift  # noqa: E402
 
 BENCH = HERE / 'scan_apply_tb.sv'
-WARM_UP = 8
+# Two pulses release the reset synchronizer, whose stages are not scanned, before the first load, as on the tester.
+WARM_UP = 2
 SIMPLE_NAME = re.compile(r'[A-Za-z_][A-Za-z0-9_$]*$')
 PORT_BIT = re.compile(r'(.+?)(?:\[(\d+)\])?$')
 FAULT_MODULES = pathlib.Path('fault_modules.v')  # key of the uniquified blocks among the netlist texts

@@ -10,6 +10,11 @@ from the release run on a clean checkout of that commit, recorded in
 Release 1.0 is commit `e5a93cc`, recorded in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
+**Since release 1.1** the main branch adds a memory built-in self-test of the
+20 SRAMs in each lane (specification, Memory test), balanced scan chains and
+the fixes listed under Status. That work is not released: it has no release
+run yet, and the figures below remain those of release 1.1.
+
 Sitiawan-GLM is the tile-histogram gray-level matching unit of a die-to-die
 wafer-inspection image processor. It removes process-driven brightness
 differences between a test die and its reference before the defect detector
@@ -79,6 +84,32 @@ The layout pictures above were rebuilt by the release run, byte for byte as
 committed.
 
 ## Status
+
+Work after release 1.1, not yet signed off as a release:
+
+- Each lane carries a March C- memory test controller (`rtl/glm_mbist.sv`) that
+  reaches its five macros only through their BIST pins, with the ports
+  `mbist_en`, `mbist_done` and `mbist_fail[3:0]` at the top. The test takes
+  81,929 cycles (0.683 ms at 120 MHz) and reports a failing macro through
+  scan-readable flags. The specification, the interface and the integration
+  notes describe it, and design review rows V1 to V12 record its review.
+- The sign-off bench runs one full memory test with every mode change in its
+  `reset` run. `make mbist-faults` plants the stuck-at, transition,
+  aliasing and coupling faults of both macro types and both ports into the
+  kit's models and checks each lane's and macro's flag; the same bench is the
+  sign-off's extra bench, and `make mbist-gates` runs it on a lane netlist.
+- The top's flops now lengthen the lanes' chains at the top level, so the 20
+  chains come within one flop of their mean (about 714 cells, against 1,173
+  before), and the tester time counts the two pulses that release the reset
+  synchronizer.
+- Open: at a release only the sign-off bench counts for mutants, and there
+  the top catches 25 of 30 (bar 26). The two new misses change only what the
+  top's AND of the lanes' `done` hides (a lane finishing early) or need a
+  planted fault (a compare stuck at no mismatch); the planted-fault bench
+  catches both in ordinary runs (27 of 30, 17 of 20). The test's power from
+  gate-level activity has not been computed, and no release run was made.
+
+Release 1.1:
 
 Release 1.1 is **signed off**: on a clean checkout of commit `7a16487`,
 `make signoff` gave SIGNOFF PASS for `glm_lane` (30 checks) and `glm_top`
