@@ -66,12 +66,13 @@ module glm_mbist (
 
   // CLOCK GATE
   // Idle with no request, nothing in the controller changes, so its clock
-  // stops and the functional workload pays nothing for it.
+  // stops and the functional workload pays nothing for it. The gate stays
+  // open in reset, so that a simulation that starts in reset resets it too.
   logic controller_clk;
 
   glm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (request | (state != IDLE)),
+    .enable      (request | (state != IDLE) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (controller_clk)
   );

@@ -15,7 +15,7 @@ UTIL_FLOORPLAN ?= $(BUILD)/glm_lane/glm_lane_floorplan.def
 LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-flat-timing check-clock-tree check-bist-timing check-ir-em check-utilization check-scripts-selftest signoff-checks
+.PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest signoff-checks
 
 check-flat-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
@@ -28,6 +28,26 @@ check-clock-tree:
 check-bist-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/bist_timing \
 	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh bist_timing
+
+# POWER IN THE MEMORY TEST
+# Lane 0's gate-level activity over a whole memory test, against the workload activity of the lane's sign-off,
+# both on the lane's final layout at the typical corner.
+TEST_POWER_ARGS = POWER_LANE_DIR=$(SIGNOFF_LANE_DIR) POWER_SDC=$(PROJECT_DIR)/constraints/glm_lane.sdc \
+  POWER_CELL_LIB=$(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib POWER_SCOPE=glm_mbist_tb/dut/u_lane0 \
+  POWER_SRAM_LIBS="$(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+check-test-power:
+	$(MAKE) mbist-gates MBIST_ACTIVITY=1 LANE_NETLIST=$(SIGNOFF_LANE_DIR)/layout/final.v
+	mkdir -p $(CHECKS_BUILD)/test_power
+	python3 $(PROJECT_DIR)/tests/mbist/saif_scope.py $(BUILD)/mbist/glm_lane_mbist.saif $(CHECKS_BUILD)/test_power/lane.saif
+	$(TEST_POWER_ARGS) POWER_ACTIVITY=$(CHECKS_BUILD)/test_power/lane.saif \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS)/test_power.tcl \
+	  > $(CHECKS_BUILD)/test_power/memory_test.log 2>&1; tail -n 2 $(CHECKS_BUILD)/test_power/memory_test.log
+	$(TEST_POWER_ARGS) POWER_ACTIVITY=$(SIGNOFF_LANE_DIR)/activity/activity.tcl \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS)/test_power.tcl \
+	  > $(CHECKS_BUILD)/test_power/workload.log 2>&1; tail -n 2 $(CHECKS_BUILD)/test_power/workload.log
+	grep -q "^PASS" $(CHECKS_BUILD)/test_power/memory_test.log
+	grep -q "^PASS" $(CHECKS_BUILD)/test_power/workload.log
 
 # The top's layout holds the lanes as blocks, so their view gives the shapes of its supply pins there.
 check-ir-em:

@@ -1,7 +1,6 @@
 `verilator_config
 
-// Lane 0 alone, without the memory arrays and the insides of the cell models
+// Lane 0 alone with the pins of its cells, without the memory arrays
 tracing_off -scope "glm_mbist_tb.*"
 tracing_on -scope "glm_mbist_tb.dut.u_lane0*"
 tracing_off -scope "glm_mbist_tb.dut.u_lane0.*u_macro*"
-tracing_off -file "*/cells/*"
