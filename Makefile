@@ -178,4 +178,4 @@ include tests/mutants/mutants.mk
 signoff: lane-final lane-eco lane-abstract top-final top-eco lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco
+	$(MAKE) signoff-checks check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco

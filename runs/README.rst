@@ -7,7 +7,9 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 5 and top run 12 come from the release run of release 1.1 (``make
+Lane run 6 and top run 13 come from ``make signoff`` on a clean checkout of
+commit ``cbaa793`` (the memory test and the balanced chains), whose sign-off
+runs were repeated with ``--record``; they are not a release. Lane run 5 and top run 12 come from the release run of release 1.1 (``make
 signoff`` on a clean checkout of commit ``7a16487``, ``release_1_1.rst``),
 after the memory wrappers gained their test read path. Lane run 4 and top run
 11 come from ``make signoff`` on a clean checkout of commit ``dc30b24``, on the
@@ -210,6 +212,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 391,680
+   * - lane
+     - 6: memory test controller (``cbaa793``)
+     - GDS, ECO, sign-off (PASS)
+     - +0.188
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 274,100
+   * - top
+     - 13: on lane run 6, balanced chains
+     - GDS, ECO, sign-off (PASS)
+     - +1.108
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 392,490
 
 Records
 -------
@@ -230,6 +250,8 @@ Records
   landings, with the five worst paths of each level.
 - `Release 1.0 <release_1_0.rst>`_ and `release 1.1 <release_1_1.rst>`_: the
   release runs on clean checkouts of their commits.
+- `Memory test <memory_test.rst>`_: the lanes' memory test controller, its
+  planted faults, gate-level run, timing and power.
 - `Stuck-at scan test <scan_test.rst>`_: the test generator's first run at
   93.6%, the memory wrappers' test read path, 97.18% after it, and the checks
   of the test.

@@ -27,9 +27,7 @@ foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ $sram_pattern
 }
 set flags {}
 foreach register [get_cells -hierarchical -quiet $flag_pattern] {
-  if {[get_property $register is_sequential]} {
-    lappend flags {*}[get_pins -quiet [get_full_name $register]/D]
-  }
+  lappend flags {*}[get_pins -quiet [get_full_name $register]/D]
 }
 puts [format "%d BIST input pins, %d port B read pins, %d fail flag inputs" \
   [llength $bist_pins] [llength $read_pins] [llength $flags]]

@@ -61,6 +61,16 @@ foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ $sram_pattern
     }
   }
 }
+# A BIST clock pin is no register clock to the timer, so it joins the sinks when the clock arrives at it.
+foreach pin $expected {
+  if {![dict exists $reached $pin]} {
+    set object [get_pins $pin]
+    if {[arrival $object max] ne "" && [arrival $object min] ne ""} {
+      dict set reached $pin 1
+      lappend sinks $object
+    }
+  }
+}
 set sram_missed {}
 foreach pin $expected {
   if {![dict exists $reached $pin]} {

@@ -13,7 +13,10 @@ Release 1.0 is commit `e5a93cc`, recorded in
 **Since release 1.1** the main branch adds a memory built-in self-test of the
 20 SRAMs in each lane (specification, Memory test), balanced scan chains and
 the fixes listed under Status. That work is not released: it has no release
-run yet, and the figures below remain those of release 1.1.
+run, and the targets table below keeps the figures of release 1.1. The
+figures of the new work are in [runs/memory_test.rst](runs/memory_test.rst)
+and under Status, from `make signoff` on a clean checkout of commit
+`cbaa793`.
 
 Sitiawan-GLM is the tile-histogram gray-level matching unit of a die-to-die
 wafer-inspection image processor. It removes process-driven brightness
@@ -102,6 +105,20 @@ Work after release 1.1, not yet signed off as a release:
   chains come within one flop of their mean (about 714 cells, against 1,173
   before), and the tester time counts the two pulses that release the reset
   synchronizer.
+- `make signoff` on a clean checkout of commit `cbaa793`, with both sign-off
+  runs repeated with `--record` (runs/signoff.csv): SIGNOFF PASS for
+  `glm_lane` (29 checks: setup +0.188 ns, hold +0.040 ns, workload power
+  19.74 mW against 19.07 mW) and for `glm_top` (30 checks: setup +1.108 ns,
+  hold +0.093 ns, 89.4 mW). Flat timing passed; the flat clock check passed
+  over all 56 macro clock pins (insertion 2.128 ns, skew 0.185 ns, slow) once
+  its script counted the BIST clock pins, which it had missed in that run; the
+  memory test's paths pass at both corners (BIST pins: setup +5.707 ns, hold
+  +0.040 ns; port B capture +0.188 ns; compare +0.560 ns); IR drop and current
+  density passed. Lane 0 draws 15.20 mW over a whole memory test against
+  19.56 mW at the workload, computed the same way.
+- The random-start runs of CI showed that the controller's clock gate stayed
+  shut through a reset that starts at time zero in simulation. Commit
+  `deba6f4` holds it open in reset; the clean build above predates it.
 - Open: at a release only the sign-off bench counts for mutants, and there
   the top catches 25 of 30 (bar 26). The two new misses change only what the
   top's AND of the lanes' `done` hides (a lane finishing early) or need a
