@@ -283,8 +283,10 @@ class Generator:
                 else:
                     self.status[position] = 'AU'
             if cubes:
+                # A round can pack more patterns than the simulator holds at once.
                 loads, shift = self.pack(cubes, flops, flop_index)
-                self.fault_simulate(loads, shift)
+                for start in range(0, loads.shape[1], SIMS):
+                    self.fault_simulate(loads[:, start:start + SIMS], shift[start:start + SIMS])
             log(f'deterministic round: {len(batch)} targeted, {counts}, {len(self.remaining())} left, '
                 f'{len(self.patterns)} patterns')
         for position in self.remaining():
