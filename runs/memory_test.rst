@@ -178,6 +178,24 @@ With no test running the lane's workload power rose from 19.07 mW (release
 once the controller's clock was gated (lane sign-off). The 28 ``*_BIST_CLK``
 pins draw no internal power with their enables low, so they stay ungated.
 
+Stuck-at test with the controllers
+----------------------------------
+
+``make scan-test`` on the routed netlists of the clean build of ``cbaa793``,
+with the generator of commit ``e346d95``:
+
+.. code-block:: text
+
+   test coverage 96.01% meets the target of 95.0%
+   fault coverage 92.19% uncollapsed, 91.71% collapsed
+   patterns 3479 (3460 capture, 19 shift)
+   tester cycles 2491681, 99.667 ms at 25 MHz (2 + 3479 x (715 + 1) + 715)
+   masked unload bits 0
+
+The first 64 and 64 random patterns through the real chains at the gates gave
+no mismatch, the planted fault ``_06865_/A1`` SA0 failed first at its pattern
+63, and ``u_lane0/_09881_/A`` SA0, behind a memory input, passed all 128.
+
 Not run or not met
 ------------------
 

@@ -115,7 +115,16 @@ Work after release 1.1, not yet signed off as a release:
   memory test's paths pass at both corners (BIST pins: setup +5.707 ns, hold
   +0.040 ns; port B capture +0.188 ns; compare +0.560 ns); IR drop and current
   density passed. Lane 0 draws 15.20 mW over a whole memory test against
-  19.56 mW at the workload, computed the same way.
+  19.56 mW at the workload, computed the same way. Scan shift (20 chains of
+  714), reset-x, both final-netlist proofs (lane 1,129 of 1,129 points, top
+  552 of 552) and the views' read-back passed. The stuck-at test on the new
+  netlists reached 96.01% test coverage (target 95%) with 3,479 patterns and
+  2,491,681 cycles, 99.7 ms at 25 MHz (103.1 ms in release 1.1, whose 2,194
+  patterns needed 1,173-cycle loads); 128 patterns at the gates gave no
+  mismatch and both planted faults behaved. It ran only after a generator fix
+  (commit `e346d95`, a round of more patterns than the simulator's width), and
+  the views only after `doc/integration_tables.rst` was regenerated for the
+  new ports.
 - The random-start runs of CI showed that the controller's clock gate stayed
   shut through a reset that starts at time zero in simulation. Commit
   `deba6f4` holds it open in reset; the clean build above predates it.
