@@ -40,7 +40,17 @@ module apply_pair (
     .lut_data    (lut_data),
     .cor_valid   (rtl_cor_valid),
     .cor_pixel   (rtl_cor_pixel),
-    .init_done   (rtl_init_done)
+    .init_done   (rtl_init_done),
+    .bist_hold     (1'b0),
+    .bist_select   (1'b0),
+    .bist_enable   (1'b0),
+    .bist_write    (1'b0),
+    .bist_read     (1'b0),
+    .bist_addr     (8'd0),
+    .bist_wdata    (32'd0),
+    .bist_check    (1'b0),
+    .bist_expected (32'd0),
+    .bist_mismatch ()
   );
 
   glm_apply_m u_mutant (
@@ -61,7 +71,17 @@ module apply_pair (
     .lut_data    (lut_data),
     .cor_valid   (mutant_cor_valid),
     .cor_pixel   (mutant_cor_pixel),
-    .init_done   (mutant_init_done)
+    .init_done   (mutant_init_done),
+    .bist_hold     (1'b0),
+    .bist_select   (1'b0),
+    .bist_enable   (1'b0),
+    .bist_write    (1'b0),
+    .bist_read     (1'b0),
+    .bist_addr     (8'd0),
+    .bist_wdata    (32'd0),
+    .bist_check    (1'b0),
+    .bist_expected (32'd0),
+    .bist_mismatch ()
   );
 
   // LEGAL INPUTS

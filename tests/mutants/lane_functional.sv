@@ -20,6 +20,7 @@ module glm_lane_functional (
   input  logic [1:0]  lut_bank,
   input  logic [7:0]  lut_addr,
   input  logic [29:0] lut_data,
+  input  logic        mbist_en,
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
   output logic        crv_valid,
@@ -28,6 +29,8 @@ module glm_lane_functional (
   output logic        cor_valid,
   output logic [9:0]  cor_pixel,
   output logic        cfg_ready,
+  output logic        mbist_done,
+  output logic        mbist_fail,
   output logic [3:0]  scan_out
 );
 
@@ -60,6 +63,7 @@ module glm_lane_any_mode (
   input  logic [1:0]  lut_bank,
   input  logic [7:0]  lut_addr,
   input  logic [29:0] lut_data,
+  input  logic        mbist_en,
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [3:0]  scan_in,
@@ -69,6 +73,8 @@ module glm_lane_any_mode (
   output logic        cor_valid,
   output logic [9:0]  cor_pixel,
   output logic        cfg_ready,
+  output logic        mbist_done,
+  output logic        mbist_fail,
   output logic [3:0]  scan_out
 );
 

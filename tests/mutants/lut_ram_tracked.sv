@@ -22,7 +22,8 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // KEPT WORD
   // The word at apply_pair.tracked_address is modelled exactly. A read of
   // any other address returns apply_pair.other_word, a free value of the
-  // harness. The BIST pins are tied off in the design and are left out.
+  // harness. The harness holds the memory test idle, so BIST_EN stays low
+  // and the BIST pins are left out.
   logic        tracked;
   logic [31:0] tracked_word;
   logic [31:0] stored_word;

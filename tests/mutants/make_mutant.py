@@ -32,15 +32,15 @@ MUTANTS = {
         '    .enable      (busy | pending | request | 1\'b1),\n')])],
     # top 107: port B enable of the second histogram memory ignores test_mode
     'top107': [('rtl/glm_hist_ram.sv', 'glm_hist_ram_m', [(
-        '  assign b_men = b_enable & ~test_mode;\n',
-        '  assign b_men = b_enable & ~1\'b0;\n')]),
+        '  assign b_men = b_enable & ~(test_mode | hold);\n',
+        '  assign b_men = b_enable & ~(1\'b0 | hold);\n')]),
                ('rtl/glm_hist_fill.sv', None, [(
         '  glm_hist_ram u_hist1 (\n',
         '  glm_hist_ram_m u_hist1 (\n')])],
     # lane 6: port A enable of the second histogram memory ignores test_mode
     'lane6': [('rtl/glm_hist_ram.sv', 'glm_hist_ram_m', [(
-        '  assign a_men = a_enable & ~test_mode;\n',
-        '  assign a_men = a_enable & 1\'b1;\n')]),
+        '  assign a_men = a_enable & ~(test_mode | hold);\n',
+        '  assign a_men = a_enable & ~(1\'b0 | hold);\n')]),
               ('rtl/glm_hist_fill.sv', None, [(
         '  glm_hist_ram u_hist1 (\n',
         '  glm_hist_ram_m u_hist1 (\n')])],
