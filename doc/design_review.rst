@@ -243,8 +243,10 @@ no longer share any height.
        survive.
      - The final-netlist equivalence proof leaves ``test_mode`` free, so the
        netlist's fold equals the RTL's. The wrappers' test bench checks the
-       fold against the specification's table.
-     - ``eq-final``; ``memory-fold`` test
+       fold against the specification's table. Since the memory test, the
+       sign-off bench's ``reset`` run also reads the table memories' fold in
+       test mode and compares the four lanes' corrected pixels.
+     - ``eq-final``; ``memory-fold`` test; sign-off bench run ``reset``
    * - U3
      - low
      - The ``test_mode`` arm of the two new selects is never taken by the

@@ -458,7 +458,9 @@ as read data, and the registers behind it capture that fold:
 
 The BIST inputs are folded as the controller drives them, ahead of the gates
 that hold them low in test mode, and ``hold`` ahead of its OR with
-``test_mode``. Every folded bit lands on a bit that the fill registers or the
+``test_mode``. The rest of the logic works in test mode as in functional mode,
+so four lanes given the same inputs and the same history give the same
+outputs. Every folded bit lands on a bit that the fill registers or the
 bank registers keep, and both keep all 32 bits. The port B capture
 registers of the hist macros see no capture pulse, because their clock gate is
 shut in test mode, so no scan flop captures a macro output.
@@ -670,8 +672,10 @@ Mode changes
   The top's ``mbist_done`` and ``mbist_fail`` are low after edge f + 3. The
   same applies after a finished test. The fail flags keep their values until
   the next test starts, so scan can unload them (Diagnosis).
-- ``rst_n`` falling in mid-test. The reset clears the controller, its flags
-  and the ``mbist_`` outputs at once, so every BIST enable pin falls with it.
+- ``rst_n`` falling in mid-test. The reset clears the controller's state,
+  its flags and the ``mbist_`` outputs at once, so every BIST enable pin falls
+  with it. The BIST address and data registers have no reset and keep the
+  values of the last operation launched.
   After the release, each lane clears both histograms and writes the identity
   table into every bank before ``stat_ready`` rises (Start-up), so nothing
   that the test left in a macro can reach an output. The first beat taken

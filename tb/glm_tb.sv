@@ -174,6 +174,7 @@ module glm_tb;
     int          pattern;
     int unsigned seed;
     int          epoch;      // number of resets before the frame may start
+    bit          folded;     // read in test mode with one pixel in every lane
   } apply_frame_t;
 
   apply_frame_t apply_program [$];
@@ -247,6 +248,7 @@ module glm_tb;
     entry.pattern = frame_pattern[frame];
     entry.seed = frame_seed[frame];
     entry.epoch = program_epoch;
+    entry.folded = 0;
     apply_program.push_back(entry);
   endfunction
 
@@ -261,6 +263,7 @@ module glm_tb;
     entry.pattern = PATTERN_TEXTURE;
     entry.seed = frame_seed_value;
     entry.epoch = program_epoch;
+    entry.folded = 0;
     apply_program.push_back(entry);
   endfunction
 
@@ -360,6 +363,35 @@ module glm_tb;
     mode_edge = now;
   endfunction
 
+  // LANES IN TEST MODE
+  // With test_mode high the table memories return a fold of their inputs as read data, among them
+  // the controller's BIST address and data. These hold their last values after a test and through
+  // a reset, and every lane's controller runs the same sequence, so with one pixel value in every
+  // lane the four corrected pixels must agree. The model's values do not hold for these beats.
+  typedef struct {
+    int edge_taken;
+    int pixel;
+  } folded_beat_t;
+
+  folded_beat_t folded_beats [$];
+  int folded_sent = 0;
+  int folded_compared = 0;
+  int folded_from_tables = 0;       // beats that did not come out as 4 v
+
+  function automatic void compare_lanes(input glm_tb_reference::expected_t beat, input int pixel);
+    folded_compared++;
+    if (corr_tdata[9:0] !== 10'(4 * pixel))
+      folded_from_tables++;
+    if (corr_tuser !== beat.user || corr_tlast !== beat.last)
+      fail($sformatf("apply beat of edge %0d in test mode: got user %b last %b, expected %b %b",
+                     beat.edge_taken, corr_tuser, corr_tlast, beat.user, beat.last));
+    for (int lane = 1; lane < 4; lane++) begin
+      if (corr_tdata[10 * lane +: 10] !== corr_tdata[9:0])
+        fail($sformatf("apply beat of edge %0d in test mode, pixel %0d in every lane: lane %0d gives %h, lane 0 %h",
+                       beat.edge_taken, pixel, lane, corr_tdata[10 * lane +: 10], corr_tdata[9:0]));
+    end
+  endfunction
+
   function automatic void observe();
     if (!rst_n) begin
       if (checking) begin
@@ -422,7 +454,12 @@ module glm_tb;
           latency_min = latency;
         if (latency > latency_max)
           latency_max = latency;
-        if (corr_tdata !== beat.data || corr_tuser !== beat.user || corr_tlast !== beat.last)
+        if (folded_beats.size() > 0 && folded_beats[0].edge_taken == beat.edge_taken) begin
+          folded_beat_t folded;
+          folded = folded_beats.pop_front();
+          compare_lanes(beat, folded.pixel);
+        end
+        else if (corr_tdata !== beat.data || corr_tuser !== beat.user || corr_tlast !== beat.last)
           fail($sformatf("apply beat of edge %0d: got data %h user %b last %b, expected %h %b %b",
                          beat.edge_taken, corr_tdata, corr_tuser, corr_tlast, beat.data, beat.user, beat.last));
       end
@@ -737,6 +774,8 @@ module glm_tb;
       end
       else if (now < apply_last_end + frame.delay)
         return;
+      if (frame.folded != test_mode)
+        return;
       apply_active = 1;
       apply_sent_in_frame = 0;
     end
@@ -753,8 +792,15 @@ module glm_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int ref_pixel;
       int test_pixel;
-      gen_pixel(frame.pattern, frame.seed, lane, row, beat, ref_pixel, test_pixel);
+      gen_pixel(frame.pattern, frame.seed, frame.folded ? 0 : lane, row, beat, ref_pixel, test_pixel);
       next_apply_data[8 * lane +: 8] = 8'(test_pixel);
+    end
+    if (frame.folded) begin
+      folded_beat_t folded;
+      folded.edge_taken = now;
+      folded.pixel = int'(next_apply_data[7:0]);
+      folded_beats.push_back(folded);
+      folded_sent++;
     end
     apply_sent++;
     apply_sent_in_frame++;
@@ -867,16 +913,37 @@ module glm_tb;
   // test_mode, starts over when test_mode falls and runs to done. The planted-fault bench holds the
   // restarts and stops that need the inside of the lanes.
   //
+  // After the whole test and after the reset in mid-test the lanes are compared in test mode. A lane
+  // that ends early or runs another pass leaves other BIST address and data behind, which neither
+  // mbist_done nor mbist_fail shows. The reset comes 12,000 cycles into the test, in the port A pass
+  // of background 1, where a controller that leaves out passes of the hist group is already elsewhere.
+  //
   // Table 2 is written from about 810 cycles after the last pixel of its tile row, so the rise at
   // 940 lands in the middle of the 256 words. The ports do not show the write: the planted-fault
   // bench raises mbist_en on a table write that it sees inside the lane.
   localparam int RISE_POSITION = 64 * 64 + 940;   // beat of the second frame
   localparam int RISE_CYCLES = 1200;
+  localparam int STOP_CYCLES = 12000;
+
+  // A paired frame of one tile row read in test mode. test_mode rises once the beats before it are
+  // out and the frame's table is written, and falls after its last beat.
+  function automatic void apply_folded(input int frame);
+    apply_paired(frame, 128, 64);
+    apply_program[apply_program.size() - 1].folded = 1;
+    wait_apply(apply_program.size() - 1);
+    idle_after_sof(frame, 120 * 64);
+    idle(LATENCY + 2);
+    test_mode_to(1);
+    wait_apply(apply_program.size());
+    idle(LATENCY + 2);
+    test_mode_to(0);
+  endfunction
 
   function automatic void add_memory_tests();
     int first;
     int second;
     int after;
+    int probe;
     wait_apply(apply_program.size());
     idle(100);
     reset_in_run(4);
@@ -905,17 +972,30 @@ module glm_tb;
     mbist(0);
     idle(10);
 
-    // reset in mid-test, then traffic
+    // lanes in test mode after the whole test
+    reset_in_run(4);
+    wait_ready();
+    send_packet(3, 1);
+    idle(4);
+    probe = add_frame(PATTERN_TEXTURE, seed * 16 + 15, 64);
+    send_frame(probe);
+    apply_folded(probe);
+    idle(10);
+
+    // reset in mid-test, then traffic and the lanes in test mode
     mbist(1);
-    idle_after_mode(3000);
+    idle_after_mode(STOP_CYCLES);
     mbist(0);
     reset_in_run(4);
     wait_ready();
     send_packet(3, 1);
     idle(4);
     after = add_frame(PATTERN_TEXTURE, seed * 16 + 14, 64);
+    probe = add_frame(PATTERN_TEXTURE, seed * 16 + 16, 64);
     send_frame(after);
+    send_frame(probe);
     apply_paired(after, 128, 64);
+    apply_folded(probe);
     mbist_tests_expected = 1;
   endfunction
 
@@ -951,7 +1031,7 @@ module glm_tb;
     apply_paired(fourth, 128, 64);
     add_memory_tests();
     expected_error = 2;
-    cycle_limit = 160000;
+    cycle_limit = 190000;
   endfunction
 
   // Packets before the first frame, inside frames and between back-to-back frames.
@@ -1304,6 +1384,10 @@ module glm_tb;
                      4'(expected_error)));
     if (mbist_tests_done != mbist_tests_expected)
       fail($sformatf("%0d memory tests finished, run expects %0d", mbist_tests_done, mbist_tests_expected));
+    if (folded_compared != folded_sent)
+      fail($sformatf("%0d of %0d apply beats in test mode compared", folded_compared, folded_sent));
+    if (folded_sent > 0 && folded_from_tables == 0)
+      fail("every apply beat in test mode came out as 4 v, so no table fold was read");
     if (model.apply_beats_taken > 0) begin
       if (latency_min != LATENCY || latency_max != LATENCY)
         fail($sformatf("apply latency from %0d to %0d cycles", latency_min, latency_max));
@@ -1318,9 +1402,9 @@ module glm_tb;
       else
         $display("FIGURE pairs_per_cycle 0.0");
     end
-    $display("run %s seed %0d: %0d cycles, %0d build pairs, %0d apply beats, %0d of %0d pixels changed, ready after %0d cycles, memory test done %0d times",
+    $display("run %s seed %0d: %0d cycles, %0d build pairs, %0d apply beats, %0d of %0d pixels changed, ready after %0d cycles, memory test done %0d times, %0d beats compared across lanes in test mode (%0d not 4 v)",
              test_name, seed, cycle, model.build_pairs_taken, model.apply_beats_taken, model.pixels_changed,
-             4 * model.apply_beats_taken, ready_cycles_max, mbist_tests_done);
+             4 * model.apply_beats_taken, ready_cycles_max, mbist_tests_done, folded_compared, folded_from_tables);
     if (failures == 0)
       $display("BENCH PASS");
     else begin
