@@ -181,15 +181,14 @@ reaches a scan flop.
 
    * - Chains
      - Through
-     - Lengths with the lanes of release 1.1
+     - Lengths
    * - 4 i + k
      - lane i's chain k, then a segment of the top's own flops near the lane's
        scan pins
-     - 551 or 550 in the lane and 124 or 125 in the top, 676 for chains 0
-       and 1 and 675 for the others
+     - 599 in the lane and 115 in the top, 714 (chain 0 has 116, 715)
    * - 16 to 19
      - the top's own flops
-     - 675
+     - 714
 
 Every chain starts at ``scan_in[k]`` and ends at ``scan_out[k]`` with no
 inversion. The segments are sized in each build from the lanes' chains, so
@@ -200,34 +199,37 @@ in order.
 A test of P patterns on chains of at most L cells takes 2 + P (L + 1) + L
 clock cycles: the two pulses that release the reset synchronizer, a load and
 a capture pulse for each pattern, and the last unload. The report of
-``make scan-test`` gives that count. On the chains above, a routed top built
-on the lanes of release 1.1 took 2,186 patterns and 1,480,600 cycles (59.2 ms)
-at 97.19% test coverage, against 103.1 ms on the chains of release 1.1.
+``make scan-test`` gives that count. Release 1.1 shifted 1,174 cycles a
+pattern on its longest chain, and release 1.2 shifts 716. The memory test
+controllers add about 9,600 faults a lane, so the pattern count rose from
+2,194 to 3,658, and the tester time from 103.1 ms to 104.8 ms. On the
+balanced chains a routed top built on the lanes of release 1.1 took 2,186
+patterns and 59.2 ms.
 
-.. list-table:: Stuck-at test of release 1.1, from ``make scan-test`` in its release run (``runs/scan_test.rst``)
+.. list-table:: Stuck-at test of release 1.2, from ``make scan-test`` on its routed netlists (``runs/scan_test.rst``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - faults
-     - 496,668 uncollapsed, 358,705 collapsed
+     - 535,014 uncollapsed, 382,710 collapsed
    * - test coverage
-     - 97.18% uncollapsed, 97.34% collapsed (target 95%)
+     - 96.02% uncollapsed, 97.05% collapsed (target 95%)
    * - fault coverage
-     - 92.92% uncollapsed, 91.53% collapsed
+     - 92.18% uncollapsed, 91.71% collapsed
    * - patterns
-     - 2,194 (2,177 capture, 17 shift)
+     - 3,658 (3,636 capture, 22 shift)
    * - tester time at 25 MHz
-     - 2,576,931 cycles, 103.1 ms, on the chains of that release (1,173
-       cells at most), with the two release pulses that its report left out
+     - 2,619,845 cycles, 104.8 ms, with the two release pulses
 
 The test does not cover:
 
 - The memory arrays, which the memory test covers (Memory test).
-- About 13,200 faults that are undetectable under the test's constraints
+- About 20,300 faults that are undetectable under the test's constraints
   (AU): the reset network stuck inactive, because ``rst_n`` stays high, the
   macro pins that the fold leaves out (``A_REN``, the gated enables, the tied
-  BIST and delay pins), the read data arm of each wrapper's multiplexer, the
+  delay and bit-mask pins), the read data arms of the wrappers' multiplexers
+  and of the port B capture registers, the
   test-mode and clock-gate enables, logic behind held inputs, and logic that
   reaches only the data outputs. The report groups them by cause.
 - Transition-delay faults, bridging faults and the data outputs. The capture
