@@ -7,8 +7,10 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 6 and top run 13 come from ``make signoff`` on a clean checkout of
-commit ``cbaa793`` (the memory test and the balanced chains), whose sign-off
+Lane run 7 and top run 14 come from the release run of release 1.2 (``make
+signoff`` on a clean checkout of commit ``230a53a``, ``release_1_2.rst``),
+with the controller's clock gate open in reset. Lane run 6 and top run 13 come
+from ``make signoff`` on a clean checkout of commit ``cbaa793`` (the memory test and the balanced chains), whose sign-off
 runs were repeated with ``--record``; they are not a release. Lane run 5 and top run 12 come from the release run of release 1.1 (``make
 signoff`` on a clean checkout of commit ``7a16487``, ``release_1_1.rst``),
 after the memory wrappers gained their test read path. Lane run 4 and top run
@@ -230,6 +232,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 392,490
+   * - lane
+     - 7: release 1.2 (``230a53a``)
+     - GDS, ECO, sign-off (PASS)
+     - +0.370
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 275,477
+   * - top
+     - 14: on lane run 7, release 1.2
+     - GDS, ECO, sign-off (PASS)
+     - +1.342
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 392,046
 
 Records
 -------
@@ -248,13 +268,14 @@ Records
 - `Reshape to a 1:4 outline <reshape.rst>`_: the new lane and top outline,
   the tap stubs, the scan enable timed in shift, the lane fed at the trunk
   landings, with the five worst paths of each level.
-- `Release 1.0 <release_1_0.rst>`_ and `release 1.1 <release_1_1.rst>`_: the
-  release runs on clean checkouts of their commits.
+- `Release 1.0 <release_1_0.rst>`_, `release 1.1 <release_1_1.rst>`_ and
+  `release 1.2 <release_1_2.rst>`_: the release runs on clean checkouts of
+  their commits.
 - `Memory test <memory_test.rst>`_: the lanes' memory test controller, its
-  planted faults, gate-level run, timing and power.
-- `Stuck-at scan test <scan_test.rst>`_: the test generator's first run at
-  93.6%, the memory wrappers' test read path, 97.18% after it, and the checks
-  of the test.
+  planted faults, gate-level run, timing, power and mutants.
+- `Stuck-at scan test <scan_test.rst>`_: the test on the netlists of release
+  1.2 at 96.02%, against release 1.1, how the coverage was reached, and the
+  checks of the test.
 
 Pictures and excerpts
 ---------------------

@@ -4,8 +4,9 @@ Memory test
 Each lane gained a March C- controller, ``glm_mbist``, that tests its five
 macros at 120 MHz through their BIST pins (specification, Memory test). The
 RTL change is commit ``cbaa793``, with the controller's clock gate held open
-in reset by commit ``deba6f4``. This record gives what was run on them. No
-release run was made, so nothing here is signed off.
+in reset by commit ``deba6f4``. Release 1.2 (commit ``230a53a``) carries it,
+and the figures below come from ``make signoff`` in its release run
+(``release_1_2.rst``) unless a row says otherwise.
 
 Size and cycles
 ---------------
@@ -21,8 +22,8 @@ Size and cycles
        registers (2,203 to 2,365 registers a lane)
      - synthesis of ``cbaa793``'s lane
    * - lane cells after synthesis
-     - 12,038 (10,926 in release 1.1)
-     - lane sign-off of the clean build of ``cbaa793``
+     - 12,034 (10,926 in release 1.1)
+     - lane sign-off, release run
    * - cycles
      - 81,929 (``mbist_done`` after edge 81,928), 0.683 ms at 120 MHz
      - sign-off bench run ``reset`` and ``make mbist-faults``
@@ -33,7 +34,8 @@ Planted faults
 ``make mbist-faults`` plants faults from the bench into the kit's memory
 models of the RTL, at most one a lane, and checks that each sets its own
 macro's flag and its lane's ``mbist_fail`` bit and no other, with
-``mbist_done`` still after edge 81,928. All seven runs passed on ``deba6f4``:
+``mbist_done`` still after edge 81,928. All seven runs passed in the
+release run:
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +93,9 @@ Gate level
 ----------
 
 ``make mbist-gates`` runs the same bench with the four lanes replaced by a
-lane netlist. On the routed netlist of the development build of ``cbaa793``'s
-RTL (``eco/7_eco.v``) the fault-free test gave ``mbist_done`` at the same edge
-with no fail bit, and ``hist1`` aliasing through port B planted in lane 2 set
-``mbist_fail[2]``::
+lane netlist. On the routed lane netlist of the release run (``eco/7_eco.v``)
+the fault-free test gave ``mbist_done`` at the same edge with no fail bit, and
+``hist1`` aliasing through port B planted in lane 2 set ``mbist_fail[2]``::
 
     run faults: 91221 edges, 1 tests finished, 716800 BIST port accesses checked, lane outputs seen in 4 lanes, flags in 0
     test: lane 2 fault hist1:alias_b, acted 75 times, flags not seen, mbist_fail 1
@@ -107,8 +108,7 @@ Timing
 The own check ``check-bist-timing`` times the flat top with the four routed
 lanes and sign-off's parasitics of each corner, in mode ``func`` with the
 same uncertainty and derates, and reports the memory test's paths apart from
-the functional ones. On the clean build of ``cbaa793`` (``make
-check-bist-timing``, with the check's script as committed after that run):
+the functional ones.
 
 .. list-table::
    :header-rows: 1
@@ -119,33 +119,32 @@ check-bist-timing``, with the check's script as committed after that run):
      - Fast setup
      - Fast hold
    * - controller into the BIST pins (1,220 pins)
-     - +5.707 ns
-     - +0.183 ns
-     - +7.120 ns
-     - +0.040 ns
-   * - port B read data into the capture registers
-     - +0.188 ns
-     - +6.228 ns
-     - +5.140 ns
-     - +2.249 ns
+     - +5.762 ns
+     - +0.252 ns
+     - +7.172 ns
+     - +0.060 ns
+   * - port B read data into the capture registers (256 pins)
+     - +0.456 ns
+     - +6.239 ns
+     - +5.298 ns
+     - +2.248 ns
    * - compare into the fail flags (20 flags)
-     - +0.560 ns
-     - +0.659 ns
-     - +5.628 ns
-     - +0.239 ns
+     - +2.899 ns
+     - +0.664 ns
+     - +6.245 ns
+     - +0.241 ns
    * - every path
-     - +0.188 ns
-     - +0.183 ns
-     - +3.461 ns
-     - +0.040 ns
+     - +0.370 ns
+     - +0.252 ns
+     - +3.483 ns
+     - +0.060 ns
 
-The latest ``*_BIST_EN`` arrival is 4.287 ns after the clock at the slow
-corner and 1.668 ns at the fast one, within the period that the sequence
-leaves it. The lane's worst functional setup path, the two-port read into
-``hist1_word``, has +0.278 ns in the lane's sign-off. A first layout had
-+0.017 ns from the compare into the fail flags, because the expected word was
-decoded behind its register and then crossed the lane twice. The expected
-word is now a register of its own.
+The latest ``*_BIST_EN`` arrival is 4.693 ns after the clock at the slow
+corner and 1.778 ns at the fast one, within the period that the sequence
+leaves it. On the clean build of ``cbaa793`` the port B capture had +0.188 ns
+and the compare +0.560 ns. A first layout had +0.017 ns from the compare into
+the fail flags, because the expected word was decoded behind its register and
+then crossed the lane twice. The expected word is now a register of its own.
 
 Power
 -----
@@ -153,7 +152,7 @@ Power
 ``check-test-power`` computes lane 0's power at the typical corner from the
 gate-level activity of a whole memory test (SAIF from ``make mbist-gates``,
 99.6% of which is the test) and, the same way, from the workload activity of
-the lane's sign-off. On the development build of ``cbaa793``'s RTL:
+the lane's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +161,10 @@ the lane's sign-off. On the development build of ``cbaa793``'s RTL:
      - Lane power
      - Macros
    * - peak workload (sign-off's activity)
-     - 19.56 mW (sign-off gives 19.74 mW)
+     - 20.19 mW (sign-off gives 20.37 mW)
      - 11.7 mW
    * - memory test
-     - 15.20 mW
+     - 15.93 mW
      - 8.86 mW
 
 The test stays below the workload, so the IR-drop and current-density check
@@ -173,38 +172,69 @@ at 1.25 times the workload covers it. The first attempt annotated only the
 lane's ports, because the activity dump left out the cells; the check failed
 on it (too few pins annotated) and the dump now traces the cells' pins.
 
-With no test running the lane's workload power rose from 19.07 mW (release
-1.1) to 20.27 mW with the controller on the free clock, and fell to 19.74 mW
-once the controller's clock was gated (lane sign-off). The 28 ``*_BIST_CLK``
-pins draw no internal power with their enables low, so they stay ungated.
+With no test running the lane's workload power was 19.07 mW in release 1.1.
+With the controller on the free clock a development layout gave 20.27 mW, and
+19.74 mW once the controller's clock was gated (clean build of ``cbaa793``).
+The release 1.2 layout, whose gate also opens in reset, gives 20.37 mW. The
+two layouts differ in placement and clock tree as well, and the 0.63 mW
+between them was not traced further. The 28 ``*_BIST_CLK`` pins draw no
+internal power with their enables low, so they stay ungated.
+
+Mutants
+-------
+
+Mutants drawn in one lane's controller change that lane alone, and the top's
+``mbist_done`` is the AND of the lanes, so a lane that ends its test early
+does not show at the ports. The sign-off bench's ``reset`` run therefore
+reads the table memories' fold in test mode after a whole test and after a
+reset 12,000 cycles into one, with the same pixel in every lane, and requires
+the four corrected pixels to agree (commit ``f2939a3``). The fold carries each
+controller's last BIST address and data, which keep their values through a
+reset.
+
+.. list-table:: Top mutants, release run
+   :header-rows: 1
+
+   * - Bench
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - sign-off bench alone, before the lane comparison
+     - 25
+     - 14
+   * - sign-off bench alone (binds at a release)
+     - 27
+     - 15
+   * - with the planted-fault bench (ordinary runs)
+     - 28
+     - 17
+
+The comparison catches top 26 (lane 2 leaves the hist group after its first
+background) and 95 (lane 0 ends the table group after background 0), and
+also top 2, bit 5 of lane 0's ``x_stage`` stuck at 1, which no functional
+input reaches (``mutants_third.rst``, there numbered top 1) but which shows
+once the two table fields differ in test mode. Mutants 7, 90 and 101 need a
+memory fault and are caught by the planted-fault bench only.
 
 Stuck-at test with the controllers
 ----------------------------------
 
-``make scan-test`` on the routed netlists of the clean build of ``cbaa793``,
-with the generator of commit ``e346d95``:
-
-.. code-block:: text
-
-   test coverage 96.01% meets the target of 95.0%
-   fault coverage 92.19% uncollapsed, 91.71% collapsed
-   patterns 3479 (3460 capture, 19 shift)
-   tester cycles 2491681, 99.667 ms at 25 MHz (2 + 3479 x (715 + 1) + 715)
-   masked unload bits 0
-
-The first 64 and 64 random patterns through the real chains at the gates gave
-no mismatch, the planted fault ``_06865_/A1`` SA0 failed first at its pattern
-63, and ``u_lane0/_09881_/A`` SA0, behind a memory input, passed all 128.
+The controllers' flops are on the chains, and the wrappers' fold takes in
+every BIST input. ``make scan-test`` in the release run reached 96.02% test
+coverage (target 95%) with 3,658 patterns, 104.8 ms at 25 MHz
+(``scan_test.rst``).
 
 Not run or not met
 ------------------
 
-- At a release only the sign-off bench counts for mutants, and at the top it
-  catches 25 of 30 (bar 26) and 14 of 20 in control logic (bar 14). Its
-  misses in the controllers change what only the planted faults or a lane's
-  own ``done`` show, and the top's ports carry the AND of the four lanes.
-  With the planted-fault bench, which counts in ordinary runs, the top
-  catches 27 and 17.
-- Lane 1's ``bist_write`` without reset survives in every run. It changes a
-  BIST pin only while ``*_BIST_EN`` is low.
-- No release run was made on these commits.
+- Lane 1's ``bist_write`` without reset (top 99) survives every bench. The
+  controller's clock gate is open during a reset and the next operation is
+  none, so the register clears at the first clock edge of any reset that the
+  top's synchronizer passes on. A reset pulse shorter than a clock period
+  could leave it set, but the synchronizer holds the lanes' reset over at
+  least one clock edge. This is read from the RTL and not proved.
+- Top 90 and 101 (a hist port enable of one lane's controller) and 7 (a port
+  B compare stuck at no mismatch) show only with a memory fault, so the
+  sign-off bench alone cannot catch them.
+- Data retention, the bit-mask pins, dynamic and linked faults and faults that
+  only a simultaneous access to both ports shows are not tested
+  (specification, Memory test).
