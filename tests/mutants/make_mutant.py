@@ -26,6 +26,20 @@ MUTANTS = {
         '      pending_min_count <= request_min_count;\n'
         '    end\n'
         '    pending_max_spread <= request_max_spread;\n')])],
+    # top 99: bist_write of lane 1's memory test controller never reset
+    'top99': [('rtl/glm_mbist.sv', 'glm_mbist_m', [(
+        '      bist_write <= 1\'b0;\n',
+        ''), (
+        '      bist_write <= launch & op_write;\n'
+        '      bist_read <= launch & ~op_write;\n'
+        '    end\n'
+        '  end\n',
+        '      bist_read <= launch & ~op_write;\n'
+        '    end\n'
+        '  end\n'
+        '\n'
+        '  always_ff @(posedge controller_clk)\n'
+        '    bist_write <= launch & op_write;\n')])],
     # top 105: the scan's clock gate always enabled
     'top105': [('rtl/glm_hist_scan.sv', 'glm_hist_scan_m', [(
         '    .enable      (busy | pending | request | ~rst_n),\n',

@@ -49,11 +49,12 @@ mutant-equal-selftest: mutant-equal-any-mode
 
 # SEQUENTIAL PROOFS
 # Each job holds the RTL and the mutant side by side from the same power-up
-# state. Each solver is single-threaded, so make -j4 runs four at a time.
-MUTANT_FORMAL_RUNS = lane106:proof:lane106:pass top91:proof:top91:pass top105:proof:top105:pass \
-  top1:proof:top1:pass top1:row_step:top1:pass top1:arith:top1:pass
+# state, or from any state that a reset at the start makes equal. Each solver
+# is single-threaded, so make -j4 runs four at a time.
+MUTANT_FORMAL_RUNS = lane106:proof:lane106:pass top91:proof:top91:pass top99:proof:top99:pass \
+  top105:proof:top105:pass top1:proof:top1:pass top1:row_step:top1:pass top1:arith:top1:pass
 MUTANT_FORMAL_BAD = lane106:no_reset:lane106:fail top91:reached:top91_reached:fail \
-  top105:no_reset:top105:fail top1:early_beat:top1:fail
+  top99:short_reset:top99:fail top105:no_reset:top105:fail top1:early_beat:top1:fail
 
 mutant_word = $(word $(2),$(subst :, ,$(1)))
 mutant_run_name = $(call mutant_word,$(1),1)_$(call mutant_word,$(1),2)
