@@ -140,12 +140,13 @@ LANE_ABSTRACT = $(LANE_BUILD)/abstract
 TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-# The top is built on the lane after its ECO stage.
+# The top is built on the lane after its fill stage, and the lane's views take their parasitics with the fill.
 LANE_ECO = $(LANE_BUILD)/eco
-LANE_VIEW_ODB = $(LANE_ECO)/7_eco.odb
-LANE_VIEW_ENV = CLOCK_TREE_BUILT=1 DESIGN_SPEF=$(LANE_ECO)/7_eco.spef
+LANE_FILL = $(LANE_BUILD)/fill
+LANE_VIEW_ODB = $(LANE_FILL)/8_fill.odb
+LANE_VIEW_ENV = CLOCK_TREE_BUILT=1 DESIGN_SPEF=$(LANE_FILL)/8_fill.spef
 lane-abstract: $(LANE_ABSTRACT)/glm_lane.lef
-$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_ECO)/7_eco.gds
+$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_FILL)/8_fill.gds
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_SDC) > $(LANE_ABSTRACT)/glm_lane_views.sdc
 	for corner in slow typ fast; do \
@@ -162,6 +163,7 @@ clean-lane:
 
 -include flow/glm_top/top.mk
 include flow/eco/eco.mk
+include flow/fill/fill.mk
 include flow/views/views.mk
 include signoff/scripts/checks.mk
 include signoff/scripts/equivalence.mk
@@ -172,10 +174,10 @@ include tests/mbist/mbist.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and through its ECO stage, the sign-off command on each level, then
+# Every level from a clean checkout to GDS and through its ECO and fill stages, the sign-off command on each level, then
 # the project's own checks, the equivalence proofs of the final netlists and the hand-off views.
 .PHONY: signoff
-signoff: lane-final lane-eco lane-abstract top-final top-eco lane-sources-check
+signoff: lane-final lane-eco lane-fill lane-abstract top-final top-eco top-fill lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco
+	$(MAKE) signoff-checks check-fill-timing check-density-lane decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco

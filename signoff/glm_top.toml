@@ -3,8 +3,12 @@ design = "designs/glm_top.json"
 
 [files]
 synth = "build/glm_top/results/ihp-sg13g2/glm_top/base/1_2_yosys.v"
-def = "build/glm_top/eco/7_eco.def"
-gds = "build/glm_top/eco/7_eco.gds"
+def = "build/glm_top/fill/8_fill.def"
+gds = "build/glm_top/fill/8_fill.gds"
+
+# The kit's density rules are die-level rules, so the top judges them on the whole die, lanes and SRAMs included.
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -40,7 +44,7 @@ reason = "scan flops are swapped and stitched in the layout flow, which also app
 [[macro]]
 name = "glm_lane"
 lef = "build/glm_lane/abstract/glm_lane.lef"
-gds = "build/glm_lane/eco/7_eco.gds"
+gds = "build/glm_lane/fill/8_fill.gds"
 report = "build/signoff/glm_lane/report.json"
 lib = { slow = "build/glm_lane/abstract/glm_lane_slow.lib", typical = "build/glm_lane/abstract/glm_lane_typ.lib", fast = "build/glm_lane/abstract/glm_lane_fast.lib" }
 

@@ -1,7 +1,7 @@
 .PHONY: views views-lane views-top views-selftest
 
 # HAND-OFF VIEWS
-# The views read the routed databases without rebuilding them, so run lane-final and top-final first.
+# The views read the filled databases without rebuilding them, so run lane-fill and top-fill first.
 # Each view is read back in the recipe that writes it, and a view that fails is deleted.
 VIEWS = $(BUILD)/views
 VIEW_THREADS ?= 4
@@ -10,7 +10,7 @@ VIEW_MODES = func shift
 VIEW_PYTHON = $(or $(PYTHON_EXE),python3)
 VIEW_CHECK = $(VIEW_PYTHON) $(PROJECT_DIR)/flow/views/check_views.py
 VIEW_LAYER_MAP = $(IHP_PLATFORM)/sg13g2.map
-VIEW_SCRIPTS = $(wildcard flow/views/*) flow/common/abstract.tcl flow/common/abstract_lef.tcl tools/tools.mk
+VIEW_SCRIPTS = $(wildcard flow/views/*) flow/common/abstract.tcl flow/common/abstract_lef.tcl flow/fill/ground_fill.tcl tools/tools.mk
 
 # EXTRACTION CORNERS
 # Capacitance moves by the 12% that sign-off puts on the slow and fast corners. Metal resistance moves by
@@ -21,16 +21,16 @@ VIEW_RC_typ = --resistance 1 --capacitance 1
 VIEW_RC_fast = --resistance 0.83 --capacitance 0.88
 
 # LEVELS
-VIEW_ODB_glm_lane = $(LANE_BUILD)/eco/7_eco.odb
-VIEW_GDS_glm_lane = $(LANE_BUILD)/eco/7_eco.gds
+VIEW_ODB_glm_lane = $(LANE_BUILD)/fill/8_fill.odb
+VIEW_GDS_glm_lane = $(LANE_BUILD)/fill/8_fill.gds
 VIEW_SDC_glm_lane = $(LANE_SDC)
 VIEW_LIBS_glm_lane_slow = $(SLOW_LIBS)
 VIEW_LIBS_glm_lane_typ = $(TYP_LIBS)
 VIEW_LIBS_glm_lane_fast = $(FAST_LIBS)
 
 # The top times its lanes by their hand-off views of the same corner.
-VIEW_ODB_glm_top = $(TOP_BUILD)/eco/7_eco.odb
-VIEW_GDS_glm_top = $(TOP_BUILD)/eco/7_eco.gds
+VIEW_ODB_glm_top = $(TOP_BUILD)/fill/8_fill.odb
+VIEW_GDS_glm_top = $(TOP_BUILD)/fill/8_fill.gds
 VIEW_SDC_glm_top = $(TOP_SDC)
 VIEW_LIBS_glm_top_slow = $(filter $(IHP_PLATFORM)/lib/%,$(SLOW_LIBS)) $(VIEWS)/glm_lane/glm_lane_slow.lib
 VIEW_LIBS_glm_top_typ = $(filter $(IHP_PLATFORM)/lib/%,$(TYP_LIBS)) $(VIEWS)/glm_lane/glm_lane_typ.lib

@@ -15,7 +15,8 @@ UTIL_FLOORPLAN ?= $(BUILD)/glm_lane/glm_lane_floorplan.def
 LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest signoff-checks
+.PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest \
+  check-fill-timing check-density-lane check-density-lane-selftest decap-capacitance signoff-checks
 
 check-flat-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
@@ -28,6 +29,31 @@ check-clock-tree:
 check-bist-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/bist_timing \
 	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh bist_timing
+
+# TIMING WITH FILL
+# Both levels' filled layouts extracted by the project's own extraction, once with the fill grounded and once
+# without it, and timed alone and flat at both corners in both modes. The lane's timing views come first.
+check-fill-timing: PNR_THREADS = $(CHECKS_THREADS)
+check-fill-timing:
+	BUILD=$(BUILD) PNR="$(PNR)" EXTRACTION_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules \
+	  FILL_TIMING_OUT=$(CHECKS_BUILD)/fill_timing FILL_TIMING_THREADS=$(CHECKS_THREADS) $(CHECKS)/fill_timing.sh
+
+# LANE DENSITY
+# The density rules are judged on the whole die in the top's sign-off. The lane's filled GDS must meet every
+# rule that is its own, which leaves out TopMetal2, the top's layer over the lanes.
+DENSITY_ARGS = --top glm_lane --threads $(CHECKS_THREADS) --owned-above TM2.c
+check-density-lane:
+	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/fill/8_fill.gds --out $(CHECKS_BUILD)/density_lane $(DENSITY_ARGS)
+
+# The lane before its fill stage must fail.
+check-density-lane-selftest:
+	! python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/eco/7_eco.gds --out $(CHECKS_BUILD)/density_lane_selftest \
+	  $(DENSITY_ARGS)
+
+# DECOUPLING CAPACITANCE
+decap-capacitance:
+	python3 $(CHECKS)/decap_capacitance.py --deck $(CHECKS)/decap.cir --work $(CHECKS_BUILD)/decap \
+	  --report glm_lane $(BUILD)/glm_lane/fill/fill_report.txt --report glm_top $(BUILD)/glm_top/fill/fill_report.txt
 
 # POWER IN THE MEMORY TEST
 # Lane 0's gate-level activity over a whole memory test, against the workload activity of the lane's sign-off,

@@ -1,0 +1,37 @@
+# FILL
+# Decoupling cells in place of fillers, metal fill by the flow's rules, and Activ and GatPoly fill by the kit's
+# generator, on the database of each level's ECO stage. Any later ECO must run this stage again.
+.PHONY: lane-fill top-fill
+FILL_SCRIPTS = $(PROJECT_DIR)/flow/fill
+FILL_STAGE_FILES = $(addprefix $(FILL_SCRIPTS)/,fill.mk stage.mk fill.tcl ground_fill.tcl front_end_fill.py rules.json)
+FILL_THREADS = 4
+FILL_ARGS = -f $(FILL_SCRIPTS)/stage.mk NUM_CORES=$(FILL_THREADS) FILL_CONFIG=$(FILL_SCRIPTS)/rules.json
+# The lane draws no TopMetal2, which the top owns over the lanes too.
+LANE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+TOP_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+# LANE
+$(LANE_FILL)/stamps/fill.sum: private STAMP_FILES = $(LANE_ECO)/7_eco.odb $(LANE_CONFIG) $(FILL_STAGE_FILES) tools/tools.mk
+$(LANE_FILL)/stamps/fill.sum: private STAMP_TEXT = $(LANE_FILL_LAYERS)
+$(LANE_FILL)/stamps/fill.sum: FORCE $(LANE_ECO)/7_eco.gds
+	$(update_stamp)
+
+lane-fill: $(LANE_FILL)/8_fill.gds
+$(LANE_FILL)/8_fill.gds: $(LANE_FILL)/stamps/fill.sum
+	$(LANE_ORFS) $(FILL_ARGS) FILL_DIR=$(LANE_FILL) FILL_INPUT=$(LANE_ECO)/7_eco.odb FILL_LAYERS="$(LANE_FILL_LAYERS)" do-fill
+	cat $(LANE_FILL)/fill_report.txt
+$(LANE_FILL)/8_fill.odb $(LANE_FILL)/8_fill.def $(LANE_FILL)/8_fill.v $(LANE_FILL)/8_fill.spef: $(LANE_FILL)/8_fill.gds
+
+# TOP
+TOP_FILL = $(TOP_BUILD)/fill
+
+$(TOP_FILL)/stamps/fill.sum: private STAMP_FILES = $(TOP_ECO)/7_eco.odb $(TOP_CONFIG) $(FILL_STAGE_FILES) tools/tools.mk
+$(TOP_FILL)/stamps/fill.sum: private STAMP_TEXT = $(TOP_FILL_LAYERS) $(LANE_GDS_ARGS)
+$(TOP_FILL)/stamps/fill.sum: FORCE $(TOP_ECO)/7_eco.gds
+	$(update_stamp)
+
+top-fill: $(TOP_FILL)/8_fill.gds
+$(TOP_FILL)/8_fill.gds: $(TOP_FILL)/stamps/fill.sum
+	$(TOP_ORFS) $(FILL_ARGS) FILL_DIR=$(TOP_FILL) FILL_INPUT=$(TOP_ECO)/7_eco.odb FILL_LAYERS="$(TOP_FILL_LAYERS)" do-fill
+	cat $(TOP_FILL)/fill_report.txt
+$(TOP_FILL)/8_fill.odb $(TOP_FILL)/8_fill.def $(TOP_FILL)/8_fill.v $(TOP_FILL)/8_fill.spef: $(TOP_FILL)/8_fill.gds
