@@ -311,8 +311,13 @@ Lane
   (416.64 by 118.78 um) take the south-east corner. The lowest and the middle
   bank face each other across an 80 um channel for the bank writes, and the
   highest faces north into the open area where the interpolation reads all
-  three. Every macro stands about half a halo (3 to 5 um once snapped to the
-  site and row grid) inside the core edge. The
+  three. The pair stands about 40 um off the west core edge and the banks
+  about 40 um off the east one, and both strips are kept free of cells, so
+  that each channel opens at both ends. Without them every wire from the
+  bank channel turned round the west corner of the highest bank, and every
+  wire from the histogram channel to the logic south of it turned round the
+  east end of the pair. The other edges stand about half a halo (3 to 5 um
+  once snapped to the site and row grid) inside the core edge. The
   groups do not overlap in height (the pair's lower edge is about 140 um above
   the banks' upper edge), so the width needs no gap between them. The macro
   script derives each position from the macro sizes, the halo, the pin edge

@@ -49,8 +49,11 @@ set table_channel 80.0
 # HISTOGRAM PAIR
 # The pair takes the north-west corner, next to the build ports. Pins are on the south edge in R0, so the upper
 # macro stays R0 and the lower one is mirrored to face it.
+# The pair stands 40 um off the west core edge, so that wires from the channel to the logic south of it need not
+# turn round the east end of the lower macro.
+set hist_corridor 40.0
 lassign [macro_size [lindex $hist_macros 0]] hist_width hist_height
-set hist_x [snap [expr {$core_left + $edge_gap}] $core_left $site_width]
+set hist_x [snap [expr {$core_left + $hist_corridor}] $core_left $site_width]
 set hist_upper_y [snap [expr {$core_top - $edge_gap - $hist_height}] $core_bottom $row_height]
 set hist_lower_y [snap [expr {$hist_upper_y - $hist_channel - $hist_height}] $core_bottom $row_height]
 place_macro -macro_name [lindex $hist_macros 0] -location [list $hist_x $hist_upper_y] -orientation R0
@@ -60,8 +63,11 @@ place_macro -macro_name [lindex $hist_macros 1] -location [list $hist_x $hist_lo
 # The banks take the south-east corner, near the east edge where the corrected pixels leave. The lowest bank is
 # mirrored to face the middle one across the channel, and the highest is mirrored too, so that its pins face the
 # open area above the group, where the interpolation reads all three.
+# The banks stand 40 um off the east core edge, so that the lower channel opens at both ends. Flush with the edge,
+# every wire into that channel turned round the west corner of the highest bank, which filled Metal3 and Metal5 there.
+set table_corridor 40.0
 lassign [macro_size [lindex $table_macros 0]] table_width table_height
-set table_x [snap [expr {$core_right - $edge_gap - $table_width}] $core_left $site_width]
+set table_x [snap [expr {$core_right - $table_corridor - $table_width}] $core_left $site_width]
 set table_low_y [snap [expr {$core_bottom + $edge_gap}] $core_bottom $row_height]
 set table_middle_y [snap [expr {$table_low_y + $table_height + $table_channel}] $core_bottom $row_height]
 set table_high_y [snap [expr {$table_middle_y + $table_height + 2 * $halo}] $core_bottom $row_height]
