@@ -1,37 +1,48 @@
 # FILL
-# Decoupling cells in place of fillers, metal fill by the flow's rules, and Activ and GatPoly fill by the kit's
-# generator, on the database of each level's ECO stage. Any later ECO must run this stage again.
+# Decoupling cells in place of fillers, metal fill by the flow's fill command with the kit's rules, and Activ and
+# GatPoly fill by the kit's generator, on the database of each level's ECO stage. Any later ECO must run this stage
+# again.
 .PHONY: lane-fill top-fill
 FILL_SCRIPTS = $(PROJECT_DIR)/flow/fill
-FILL_STAGE_FILES = $(addprefix $(FILL_SCRIPTS)/,fill.mk stage.mk fill.tcl ground_fill.tcl front_end_fill.py rules.json)
+FILL_STAGE_FILES = $(addprefix $(FILL_SCRIPTS)/,fill.mk stage.mk fill.tcl ground_fill.tcl front_end_fill.py)
 FILL_THREADS = 4
-FILL_ARGS = -f $(FILL_SCRIPTS)/stage.mk NUM_CORES=$(FILL_THREADS) FILL_CONFIG=$(FILL_SCRIPTS)/rules.json
+FILL_ARGS = -f $(FILL_SCRIPTS)/stage.mk NUM_CORES=$(FILL_THREADS)
 # The lane draws no TopMetal2, which the top owns over the lanes too.
 LANE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 TOP_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+# The lane's fill keeps 1.0 um from other metal on Metal1 and Metal3 to Metal5, and 0.6 um on Metal2. At 0.6 um on
+# every layer the grounded fill took 0.20 ns from the lane's tightest path (u_scan.pair_sum), and at 1.0 um on
+# Metal2 too the whole die's Metal2 density fell to 33%. The top's fill keeps 0.6 um, and on Metal2 and Metal3
+# the kit's least spacing of 0.42 um, which lifts those two layers above 35% on the whole die.
+LANE_FILL_RULES = $(FILL_SCRIPTS)/lane_rules.json
+TOP_FILL_RULES = $(FILL_SCRIPTS)/top_rules.json
 
 # LANE
-$(LANE_FILL)/stamps/fill.sum: private STAMP_FILES = $(LANE_ECO)/7_eco.odb $(LANE_CONFIG) $(FILL_STAGE_FILES) tools/tools.mk
+$(LANE_FILL)/stamps/fill.sum: private STAMP_FILES = $(LANE_ECO)/7_eco.odb $(LANE_CONFIG) $(LANE_FILL_RULES) $(FILL_STAGE_FILES) \
+  tools/tools.mk
 $(LANE_FILL)/stamps/fill.sum: private STAMP_TEXT = $(LANE_FILL_LAYERS)
 $(LANE_FILL)/stamps/fill.sum: FORCE $(LANE_ECO)/7_eco.gds
 	$(update_stamp)
 
 lane-fill: $(LANE_FILL)/8_fill.gds
 $(LANE_FILL)/8_fill.gds: $(LANE_FILL)/stamps/fill.sum
-	$(LANE_ORFS) $(FILL_ARGS) FILL_DIR=$(LANE_FILL) FILL_INPUT=$(LANE_ECO)/7_eco.odb FILL_LAYERS="$(LANE_FILL_LAYERS)" do-fill
+	$(LANE_ORFS) $(FILL_ARGS) FILL_DIR=$(LANE_FILL) FILL_INPUT=$(LANE_ECO)/7_eco.odb FILL_CONFIG=$(LANE_FILL_RULES) \
+	  FILL_LAYERS="$(LANE_FILL_LAYERS)" do-fill
 	cat $(LANE_FILL)/fill_report.txt
 $(LANE_FILL)/8_fill.odb $(LANE_FILL)/8_fill.def $(LANE_FILL)/8_fill.v $(LANE_FILL)/8_fill.spef: $(LANE_FILL)/8_fill.gds
 
 # TOP
 TOP_FILL = $(TOP_BUILD)/fill
 
-$(TOP_FILL)/stamps/fill.sum: private STAMP_FILES = $(TOP_ECO)/7_eco.odb $(TOP_CONFIG) $(FILL_STAGE_FILES) tools/tools.mk
+$(TOP_FILL)/stamps/fill.sum: private STAMP_FILES = $(TOP_ECO)/7_eco.odb $(TOP_CONFIG) $(TOP_FILL_RULES) $(FILL_STAGE_FILES) \
+  tools/tools.mk
 $(TOP_FILL)/stamps/fill.sum: private STAMP_TEXT = $(TOP_FILL_LAYERS) $(LANE_GDS_ARGS)
 $(TOP_FILL)/stamps/fill.sum: FORCE $(TOP_ECO)/7_eco.gds
 	$(update_stamp)
 
 top-fill: $(TOP_FILL)/8_fill.gds
 $(TOP_FILL)/8_fill.gds: $(TOP_FILL)/stamps/fill.sum
-	$(TOP_ORFS) $(FILL_ARGS) FILL_DIR=$(TOP_FILL) FILL_INPUT=$(TOP_ECO)/7_eco.odb FILL_LAYERS="$(TOP_FILL_LAYERS)" do-fill
+	$(TOP_ORFS) $(FILL_ARGS) FILL_DIR=$(TOP_FILL) FILL_INPUT=$(TOP_ECO)/7_eco.odb FILL_CONFIG=$(TOP_FILL_RULES) \
+	  FILL_LAYERS="$(TOP_FILL_LAYERS)" do-fill
 	cat $(TOP_FILL)/fill_report.txt
 $(TOP_FILL)/8_fill.odb $(TOP_FILL)/8_fill.def $(TOP_FILL)/8_fill.v $(TOP_FILL)/8_fill.spef: $(TOP_FILL)/8_fill.gds

@@ -28,7 +28,7 @@ dict for {master count} $placed {
 }
 
 # METAL FILL
-# The rules take the kit's fill sizes and spacings, with 0.6 um to other metal on Metal1 to Metal5. Layers left
+# The rules take the kit's fill sizes and spacings, with the level's own spacing to other metal. Layers left
 # out of FILL_LAYERS belong to the level above.
 # Fill keeps 1.5 um inside the die edge, so that the chip's own shapes along the outline stay clear of it.
 # Fill on the SRAMs' own metals stays off their footprint, since their LEF obstructions leave gaps.
@@ -90,7 +90,7 @@ foreach library [$database getLibs] {
 write_verilog -remove_cells $physical $out/8_fill.v
 
 # PARASITICS WITH FILL
-# The extraction does not read fill shapes, so the fill joins a grounded net for the project's own extraction.
+# Sign-off's extraction reads no fill shapes, so for the project's own extraction the fill joins a grounded net.
 # Grounded fill gives each wire at least the capacitance that floating fill would.
 ground_fill
 define_process_corner -ext_model_index 0 X

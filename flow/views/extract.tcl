@@ -1,10 +1,15 @@
 read_db $::env(DESIGN_ODB)
 
 # FILL
-# The extraction reads no fill shapes, so the fill joins a grounded net first. EXTRACT_FILL=0 leaves it out.
+# The fill joins a grounded net, so that the extraction counts it as the fill's worst case. EXTRACT_FILL=0 takes
+# the fill out of the session instead, for the layout without it.
 if {![info exists ::env(EXTRACT_FILL)] || $::env(EXTRACT_FILL)} {
   source $::env(PROJECT_DIR)/flow/fill/ground_fill.tcl
   ground_fill
+} else {
+  foreach fill [[ord::get_db_block] getFills] {
+    odb::dbFill_destroy $fill
+  }
 }
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)

@@ -43,7 +43,7 @@
           1.0
         ],
         "space_to_fill": 0.6,
-        "space_to_non_fill": 0.6
+        "space_to_non_fill": 0.42
       }
     },
     "Metal3": {
@@ -66,7 +66,7 @@
           1.0
         ],
         "space_to_fill": 0.6,
-        "space_to_non_fill": 0.6
+        "space_to_non_fill": 0.42
       }
     },
     "Metal4": {
