@@ -180,4 +180,4 @@ include tests/mutants/mutants.mk
 signoff: lane-final lane-eco lane-fill lane-abstract top-final top-eco top-fill lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks check-fill-timing check-density-lane decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco
+	$(MAKE) signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco

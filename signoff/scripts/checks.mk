@@ -16,7 +16,8 @@ LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 .PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest \
-  check-fill-timing check-density-lane check-density-lane-selftest decap-capacitance signoff-checks
+  check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance \
+  signoff-checks
 
 check-flat-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
@@ -38,12 +39,26 @@ check-fill-timing:
 	BUILD=$(BUILD) PNR="$(PNR)" EXTRACTION_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules \
 	  FILL_TIMING_OUT=$(CHECKS_BUILD)/fill_timing FILL_TIMING_THREADS=$(CHECKS_THREADS) $(CHECKS)/fill_timing.sh
 
+# An extraction that shows no fill, and a level timed with a SPEF missing, must both fail.
+FILL_TIMING_LANE = $(CHECKS_BUILD)/fill_timing/without/glm_lane
+check-fill-timing-selftest:
+	! python3 $(CHECKS)/spef_compare.py --label selftest --with-fill $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef \
+	  --without-fill $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef
+	! LEVEL_TOP=glm_lane LEVEL_NETLIST=$(FILL_TIMING_LANE)/layout/final.v LEVEL_SPEF=$(CHECKS_BUILD)/missing.spef \
+	  LEVEL_SDC=$(PROJECT_DIR)/constraints/glm_lane.sdc LEVEL_LIBS="$(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+	  LEVEL_MODE=func LEVEL_CORNER=slow_1p08V_125C sta -no_init -no_splash -exit $(CHECKS)/level_timing.tcl
+
 # LANE DENSITY
 # The density rules are judged on the whole die in the top's sign-off. The lane's filled GDS must meet every
 # rule that is its own, which leaves out TopMetal2, the top's layer over the lanes.
 DENSITY_ARGS = --top glm_lane --threads $(CHECKS_THREADS) --owned-above TM2.c
 check-density-lane:
 	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/fill/8_fill.gds --out $(CHECKS_BUILD)/density_lane $(DENSITY_ARGS)
+
+# The same deck on the top's GDS gives the whole die's figures of each layer, which the sign-off run judges.
+density-top:
+	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_top/fill/8_fill.gds --out $(CHECKS_BUILD)/density_top \
+	  --top glm_top --threads $(CHECKS_THREADS)
 
 # The lane before its fill stage must fail.
 check-density-lane-selftest:
@@ -54,6 +69,16 @@ check-density-lane-selftest:
 decap-capacitance:
 	python3 $(CHECKS)/decap_capacitance.py --deck $(CHECKS)/decap.cir --work $(CHECKS_BUILD)/decap \
 	  --report glm_lane $(BUILD)/glm_lane/fill/fill_report.txt --report glm_top $(BUILD)/glm_top/fill/fill_report.txt
+
+# MAPS
+# A release keeps the maps of its own IR and current-density check, with the commit that drew them.
+.PHONY: record-maps
+record-maps:
+	ls $(CHECKS_BUILD)/ir_em/maps.txt > /dev/null
+	rm -f $(PROJECT_DIR)/runs/maps/*.png
+	cp $(CHECKS_BUILD)/ir_em/*.png $(PROJECT_DIR)/runs/maps/
+	{ echo "Drawn by check-ir-em in make signoff on commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD), at 1.25 times the workload."; \
+	  echo; cat $(CHECKS_BUILD)/ir_em/maps.txt; } > $(PROJECT_DIR)/runs/maps/maps.txt
 
 # POWER IN THE MEMORY TEST
 # Lane 0's gate-level activity over a whole memory test, against the workload activity of the lane's sign-off,
