@@ -294,7 +294,7 @@ no longer share any height.
      - medium
      - The specification compared the test's power with the workload by counting active ports, but by Liberty energy a hist macro draws 4.70 mW in the test against 3.82 mW in the workload.
      - The specification no longer claims the comparison. The test's power is to be measured from gate-level activity of a whole test.
-     - not covered: the power run on the test's activity was not made in this release
+     - own check ``check-test-power``: lane 0's gate-level activity over a whole test gives 15.93 mW against 20.19 mW for the workload by the same method (release 1.2)
    * - V5
      - medium
      - Functional timing moved: the two-port read from +0.420 to +0.350 ns and lane hold from +0.066 to +0.042 ns. Some ``*_BIST_CLK`` pins sit on another leaf of the tree than their ``*_CLK``.

@@ -75,15 +75,13 @@ TopMetal2.
 The lane's own supply pins are TopMetal1 straps, which the top's TopMetal2
 trunks join through 38 TopVia2 arrays a strap.
 
-The figures below come from ``make signoff`` at commit ``dc30b24``. The peak
-workload (all lanes building histograms of a textured image pair while apply
-and curve expansion run) takes 19.06 mW in each lane and 86.5 mW for the
-whole unit at the typical corner, counting each lane at its own run's power.
-At 1.25 times that power the summed static drop of the top and the lane is
-5.00 mV on VDD and 7.89 mV on VSS (0.42% and 0.66% of 1.2 V against 2%, a
-margin of 19.0 mV and 16.1 mV). The worst current density in any supply wire
-or via is 47.1% of the 70% allowed, in the VSS TopMetal1 stripe above the
-south tap at x 299.68 um. The maps are in ``runs/maps``.
+The peak workload (all lanes building histograms of a textured image pair
+while apply and curve expansion run) sets the supply figures. Each release
+record in ``runs/`` gives the workload power of each level at the typical
+corner, the summed static drop of the top and the lane at 1.25 times that
+power against 2% of 1.2 V, and the worst current density in any supply wire
+or via against 70% of the LEF's limit. ``runs/maps`` holds the maps of the
+latest release's own run, with their margins in ``maps.txt``.
 
 Clock
 -----
@@ -370,20 +368,116 @@ Operating hazards
 What the chip adds
 ------------------
 
-- Metal fill of every layer and the density check, on the merged GDS, inside
-  the lanes too. The lanes' TopMetal1 straps cover 5.8% of their area against
-  the minimum density of 25%, and no fill is drawn in the block. The kit's
-  density deck, run on the release 1.0 GDS, fails at both levels for that
-  reason (``runs/release_1_0.rst``).
 - The core ring connection at the ten tap stubs on the north and south edges
   (TopMetal2).
 - A keep-out of 10 um round the block on every layer, as the top keeps round
   its lanes, and no routing over it: the block uses every layer up to
-  TopMetal2.
+  TopMetal2. The chip's own fill keeps out of the block's outline, which is
+  filled already (Fill).
 - The second unit is a copy of the same GDS and views, placed in the same
   orientation (R0) so that its inputs face the west and its output the east,
   with its own taps on the core ring and its own ``clk`` balanced to the same
   arrival as the first.
+
+Fill
+----
+
+The block is delivered filled, and the kit's density rules are met on its
+whole die, lanes and SRAMs included. Each level has a fill stage after its
+ECO stage (``make lane-fill``, ``make top-fill``, both in ``make signoff``),
+which any later ECO must run again. The stage changes no connection, and the
+netlist it writes must equal the ECO stage's.
+
+- **Decoupling cells.** The rows are filled again from empty with
+  ``sg13g2_decap_8`` and ``sg13g2_decap_4``, and ``sg13g2_fill_2`` and
+  ``sg13g2_fill_1`` close the rest. These cells are placed after routing, and
+  the kit's Metal1 rules passed on both levels with them in.
+- **Metal fill.** The flow's fill command (``density_fill``) draws Metal1 to
+  TopMetal1 in the lane and Metal1 to TopMetal2 at the top, from
+  ``flow/fill/lane_rules.json`` and ``flow/fill/top_rules.json``. Both take
+  the kit's fill sizes and spacings (Metal1 to Metal5 shapes of 1 to 5 um
+  with 0.6 um between them, TopMetal shapes of 5 to 10 um with 3.0 um between
+  them and 4.9 um to other metal). In the lane, fill keeps 1.0 um from other
+  metal on Metal1 and Metal3 to Metal5 and 0.6 um on Metal2, which keeps it
+  further from the lane's tight paths. At the top it keeps 0.6 um, and the
+  kit's least 0.42 um on Metal2 and Metal3, which the whole die needs to pass
+  35% on those layers. Fill stays 1.5 um inside the die edge and off the
+  SRAMs' footprints on Metal1 to Metal4, which are the SRAMs' own. The lane
+  draws no TopMetal2, because the top owns that layer over the lanes too.
+- **Activ and GatPoly fill.** The kit's generator (``filler.py`` of the
+  PDK's KLayout scripts, Activ and GatPoly only) fills what is left outside
+  every cell and macro, 1.6 um clear of each outline and 1.5 um inside the
+  die edge. It is given those keep-outs as the kit's no-fill layers, and its
+  shapes are copied into the design's top cell.
+- Every fill shape is floating and sits in the top cell of its level's GDS on
+  datatype 22. The metal fill is also in each level's DEF (``FILLS``).
+
+The density of each layer over its level's whole die, from the kit's density
+deck on the filled GDS of the release run, against the kit's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Lane (%)
+     - Whole die (%)
+     - Kit's limit (%)
+   * - Activ
+     - 38.75
+     - 38.42
+     - 35 to 55
+   * - GatPoly
+     - 24.99
+     - 24.99
+     - at least 15
+   * - Metal1
+     - 40.61
+     - 38.01
+     - 35 to 60
+   * - Metal2
+     - 38.82
+     - 36.10
+     - 35 to 60
+   * - Metal3
+     - 37.43
+     - 36.13
+     - 35 to 60
+   * - Metal4
+     - 43.64
+     - 40.98
+     - 35 to 60
+   * - Metal5
+     - 49.02
+     - 45.42
+     - 35 to 60
+   * - TopMetal1
+     - 35.36
+     - 36.63
+     - 25 to 70
+   * - TopMetal2
+     - 0.00
+     - 59.41
+     - 25 to 70
+
+Every window rule (800 by 800 um, in steps of 400 um) passes on the whole die
+as well.
+
+The lane's TopMetal2 density is 0%. Its rule is the top's, and the top meets
+it over the lanes. The top's sign-off runs the density rules on the whole die
+(``[decks] density = true``), in windows and globally, minimum and maximum.
+
+The decoupling cells give each lane 1.285 nF between VDD and VSS and the
+top's own rows 1.489 nF, 6.63 nF for the block (35.46 fF a
+``sg13g2_decap_8`` and 17.92 fF a ``sg13g2_decap_4`` at 1.2 V, typical,
+from the kit's SPICE models). Before the fill stage the block had none.
+
+Sign-off's extraction reads no fill shapes, so the sign-off slacks are those
+of the layout without fill. The project's own check ``check-fill-timing``
+extracts both levels with every fill shape tied to a grounded net, which
+gives each wire at least the capacitance of floating fill, and times the
+lane, the top and the flat hierarchy in both modes at both corners. The
+hand-off views' SPEF and the lane's timing views, which the top's sign-off
+reads, come from the same extraction with the fill.
 
 Views
 -----
@@ -416,7 +510,8 @@ copy.
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - the kit's nominal rules with capacitance times 1.12 and 0.88, and
-       metal resistance times 1.17 and 0.83
+       metal resistance times 1.17 and 0.83, from the filled layout with the
+       fill grounded
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - each checked to time the layout as the project's SDC does in its mode

@@ -226,12 +226,21 @@ coverage (target 95%) with 3,658 patterns, 104.8 ms at 25 MHz
 Not run or not met
 ------------------
 
-- Lane 1's ``bist_write`` without reset (top 99) survives every bench. The
-  controller's clock gate is open during a reset and the next operation is
-  none, so the register clears at the first clock edge of any reset that the
-  top's synchronizer passes on. A reset pulse shorter than a clock period
-  could leave it set, but the synchronizer holds the lanes' reset over at
-  least one clock edge. This is read from the RTL and not proved.
+- Lane 1's ``bist_write`` without reset (top 99) survives every bench.
+  ``make mutant-formal-top99_proof`` proves by induction (1 s) that the RTL
+  controller and the mutant, each behind its own reset synchronizer, with the
+  reset input free to change at or between clock edges and every other input
+  free, agree in every register and output except ``bist_write``, and that
+  this strobe differs only from a fall of the lanes' reset to the next clock
+  edge, while the BIST select and every BIST enable are low. The same harness
+  with the reset taken straight to the controller fails at step 21
+  (``top99_short_reset``), as it must. Not proved: that the macros ignore
+  ``*_BIST_WEN`` while ``*_BIST_EN`` is low (read from the kit's model), and
+  the lane's test-mode fold, which carries ``bist_write`` into its read data.
+  A paired lane simulation outside the repository that raised ``test_mode``
+  together with such a reset showed lane 1's ``cor_pixel`` different for one
+  cycle, with ``cor_valid`` low. The specification (Scan) holds ``rst_n`` high
+  for the whole time that ``test_mode`` is high, which rules that case out.
 - Top 90 and 101 (a hist port enable of one lane's controller) and 7 (a port
   B compare stuck at no mismatch) show only with a memory fault, so the
   sign-off bench alone cannot catch them.
