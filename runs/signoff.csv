@@ -30,4 +30,4 @@ glm_top,power_mw,91.7319
 glm_top,setup_slack_ns,0.924253
 glm_top,synth_cells,10951
 glm_top,timed_endpoints,25294
-glm_top,wire_length_um,1.36337e+06
+glm_top,wire_length_um,1.4079e+06
