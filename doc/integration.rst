@@ -467,7 +467,7 @@ it over the lanes. The top's sign-off runs the density rules on the whole die
 (``[decks] density = true``), in windows and globally, minimum and maximum.
 
 The decoupling cells give each lane 1.285 nF between VDD and VSS and the
-top's own rows 1.489 nF, 6.63 nF for the block (35.46 fF a
+top's own rows 1.482 nF, 6.62 nF for the block (35.46 fF a
 ``sg13g2_decap_8`` and 17.92 fF a ``sg13g2_decap_4`` at 1.2 V, typical,
 from the kit's SPICE models). Before the fill stage the block had none.
 
@@ -476,8 +476,9 @@ of the layout without fill. The project's own check ``check-fill-timing``
 extracts both levels with every fill shape tied to a grounded net, which
 gives each wire at least the capacitance of floating fill, and times the
 lane, the top and the flat hierarchy in both modes at both corners. The
-hand-off views' SPEF and the lane's timing views, which the top's sign-off
-reads, come from the same extraction with the fill.
+hand-off views' SPEF comes from the same extraction with the fill, scaled for
+each corner. The lane's timing views for the top's flow and sign-off come
+from one nominal extraction with the fill grounded, used at every corner.
 
 Views
 -----

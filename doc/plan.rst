@@ -312,8 +312,9 @@ Lane
   bank face each other across an 80 um channel for the bank writes, and the
   highest faces north into the open area where the interpolation reads all
   three. The pair stands about 40 um off the west core edge and the banks
-  about 40 um off the east one, and both strips are kept free of cells, so
-  that each channel opens at both ends. Without them every wire from the
+  about 40 um off the east one, so that each channel opens at both ends. The
+  west strip beside the lower histogram macro and the east strip beside the
+  banks are kept free of cells. Without them every wire from the
   bank channel turned round the west corner of the highest bank, and every
   wire from the histogram channel to the logic south of it turned round the
   east end of the pair. The other edges stand about half a halo (3 to 5 um

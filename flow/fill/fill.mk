@@ -11,8 +11,8 @@ FILL_ARGS = -f $(FILL_SCRIPTS)/stage.mk NUM_CORES=$(FILL_THREADS)
 LANE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 TOP_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 # The lane's fill keeps 1.0 um from other metal on Metal1 and Metal3 to Metal5, and 0.6 um on Metal2. At 0.6 um on
-# every layer the grounded fill took 0.20 ns from the lane's tightest path (u_scan.pair_sum), and at 1.0 um on
-# Metal2 too the whole die's Metal2 density fell to 33%. The top's fill keeps 0.6 um, and on Metal2 and Metal3
+# every layer the grounded fill took 0.56 ns from the path into u_scan.pair_sum, which then missed setup, and at
+# 1.0 um on Metal2 too the whole die's Metal2 density fell to 33%. The top's fill keeps 0.6 um, and on Metal2 and Metal3
 # the kit's least spacing of 0.42 um, which lifts those two layers above 35% on the whole die.
 LANE_FILL_RULES = $(FILL_SCRIPTS)/lane_rules.json
 TOP_FILL_RULES = $(FILL_SCRIPTS)/top_rules.json

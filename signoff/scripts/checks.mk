@@ -14,6 +14,8 @@ SIGNOFF_LANE_DIR ?= $(BUILD)/signoff/glm_lane
 UTIL_FLOORPLAN ?= $(BUILD)/glm_lane/glm_lane_floorplan.def
 LANE_VIEW_LEF ?= $(BUILD)/glm_lane/abstract/glm_lane.lef
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+SRAM_LIBS_SLOW = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest \
   check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance \
@@ -41,12 +43,20 @@ check-fill-timing:
 
 # An extraction that shows no fill, and a level timed with a SPEF missing, must both fail.
 FILL_TIMING_LANE = $(CHECKS_BUILD)/fill_timing/without/glm_lane
+# Each must fail for the reason given, not for a missing input.
 check-fill-timing-selftest:
+	ls $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef $(FILL_TIMING_LANE)/layout/final.v > /dev/null
+	mkdir -p $(CHECKS_BUILD)/fill_timing_selftest
 	! python3 $(CHECKS)/spef_compare.py --label selftest --with-fill $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef \
-	  --without-fill $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef
-	! LEVEL_TOP=glm_lane LEVEL_NETLIST=$(FILL_TIMING_LANE)/layout/final.v LEVEL_SPEF=$(CHECKS_BUILD)/missing.spef \
-	  LEVEL_SDC=$(PROJECT_DIR)/constraints/glm_lane.sdc LEVEL_LIBS="$(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
-	  LEVEL_MODE=func LEVEL_CORNER=slow_1p08V_125C sta -no_init -no_splash -exit $(CHECKS)/level_timing.tcl
+	  --without-fill $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef 2> $(CHECKS_BUILD)/fill_timing_selftest/compare.log
+	grep -q "shows no added capacitance" $(CHECKS_BUILD)/fill_timing_selftest/compare.log
+	awk '{ print } /^\*END/ && ++nets == 200 { exit }' $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef \
+	  > $(CHECKS_BUILD)/fill_timing_selftest/cut.spef
+	! LEVEL_TOP=glm_lane LEVEL_NETLIST=$(FILL_TIMING_LANE)/layout/final.v LEVEL_SPEF=$(CHECKS_BUILD)/fill_timing_selftest/cut.spef \
+	  LEVEL_SDC=$(PROJECT_DIR)/constraints/glm_lane.sdc LEVEL_MODE=func LEVEL_CORNER=slow_1p08V_125C \
+	  LEVEL_LIBS="$(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS_SLOW))" \
+	  sta -no_init -no_splash -exit $(CHECKS)/level_timing.tcl > $(CHECKS_BUILD)/fill_timing_selftest/level.log 2>&1
+	grep -q "drivers have no parasitics" $(CHECKS_BUILD)/fill_timing_selftest/level.log
 
 # LANE DENSITY
 # The density rules are judged on the whole die in the top's sign-off. The lane's filled GDS must meet every
@@ -60,10 +70,12 @@ density-top:
 	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_top/fill/8_fill.gds --out $(CHECKS_BUILD)/density_top \
 	  --top glm_top --threads $(CHECKS_THREADS)
 
-# The lane before its fill stage must fail.
+# The lane before its fill stage must fail on its density rules.
 check-density-lane-selftest:
+	ls $(BUILD)/glm_lane/eco/7_eco.gds > /dev/null
 	! python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/eco/7_eco.gds --out $(CHECKS_BUILD)/density_lane_selftest \
-	  $(DENSITY_ARGS)
+	  $(DENSITY_ARGS) > $(CHECKS_BUILD)/density_lane_selftest.log
+	grep -q "^rule M1.j: .*this level" $(CHECKS_BUILD)/density_lane_selftest.log
 
 # DECOUPLING CAPACITANCE
 decap-capacitance:

@@ -59,6 +59,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "the parasitic annotation report cannot be read"
 }
 puts "unannotated drivers $unannotated"
+if {$unannotated > 0} {
+  fail "$unannotated drivers have no parasitics in $spef"
+}
 
 # SLACK
 set failed 0
