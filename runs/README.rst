@@ -7,7 +7,10 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 7 and top run 14 come from the release run of release 1.2 (``make
+Lane run 8 and top run 15 come from the release run of release 1.3 (``make
+signoff`` on a clean checkout of commit ``e394ba4``, ``release_1_3.rst``),
+with the fill in; sign-off's slacks do not see the fill (``fill.rst``). Lane
+run 7 and top run 14 come from the release run of release 1.2 (``make
 signoff`` on a clean checkout of commit ``230a53a``, ``release_1_2.rst``),
 with the controller's clock gate open in reset. Lane run 6 and top run 13 come
 from ``make signoff`` on a clean checkout of commit ``cbaa793`` (the memory test and the balanced chains), whose sign-off
@@ -250,6 +253,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 392,046
+   * - lane
+     - 8: release 1.3 (``e394ba4``), macros off the core edges, fill stage
+     - GDS, ECO, fill, sign-off (PASS)
+     - +0.286
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 275,322
+   * - top
+     - 15: on lane run 8, release 1.3, fill stage
+     - GDS, ECO, fill, sign-off (PASS)
+     - +0.924
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 393,093
 
 Records
 -------
@@ -268,9 +289,12 @@ Records
 - `Reshape to a 1:4 outline <reshape.rst>`_: the new lane and top outline,
   the tap stubs, the scan enable timed in shift, the lane fed at the trunk
   landings, with the five worst paths of each level.
-- `Release 1.0 <release_1_0.rst>`_, `release 1.1 <release_1_1.rst>`_ and
-  `release 1.2 <release_1_2.rst>`_: the release runs on clean checkouts of
-  their commits.
+- `Release 1.0 <release_1_0.rst>`_, `release 1.1 <release_1_1.rst>`_,
+  `release 1.2 <release_1_2.rst>`_ and `release 1.3 <release_1_3.rst>`_: the
+  release runs on clean checkouts of their commits.
+- `Fill <fill.rst>`_: the fill stage of both levels, the density of every
+  layer before and after, the timing with the fill, and the power, IR drop
+  and current density of the filled layout.
 - `Memory test <memory_test.rst>`_: the lanes' memory test controller, its
   planted faults, gate-level run, timing, power and mutants.
 - `Stuck-at scan test <scan_test.rst>`_: the test on the netlists of release
@@ -285,10 +309,11 @@ Pictures and excerpts
 - ``glm_top_place.png``, ``glm_top_route.png``: the top after placement and
   after routing.
 - ``glm_lane_signoff.txt``, ``glm_top_signoff.txt``: excerpts of the sign-off
-  reports of the release 1.1 run, and ``glm_lane_release.txt``,
+  reports of the release 1.3 run, and ``glm_lane_release.txt``,
   ``glm_top_release.txt`` of its ``--release`` runs.
 - ``signoff.csv``: the figures that the sign-off command records and compares.
 - ``own_checks.txt``: the project's own checks, the equivalence proofs and the
   views' read-back of the same run.
 - ``maps/``: IR-drop and current-density maps of both levels at 1.25 times
-  the peak workload, with their margins in ``maps.txt``.
+  the peak workload from the release 1.3 run, with their margins and the
+  commit in ``maps.txt``.
