@@ -168,8 +168,8 @@ mutant-formal-top99_proof``), with a bad task that fails. What it leaves
 unproved is listed in ``memory_test.rst``.
 
 **Lane power.** Release 1.2's lane drew 20.37 mW at the workload against
-19.74 mW on a clean build of commit ``cbaa793``. We rebuilt the lane at both
-commits and compared sign-off's power reports by group and by instance. The
+19.74 mW on a clean build of commit ``cbaa793``. The lane was rebuilt at both
+commits and sign-off's power reports were compared by group and by instance. The
 whole rise of 0.637 mW is in the clock group, in the tree of the ungated
 ``clk`` ahead of the clock gates.
 
