@@ -16,7 +16,11 @@ change worked it through, and rows U1 to U6 are what the review showed.
 Release 1.2 adds a memory built-in self-test to each lane (specification,
 Memory test). One reviewer who had only the requirements and that change
 worked concrete cases through it on the RTL and a routed lane, and rows V1 to
-V12 are what the review showed. The reshape also retires the premise of R10, since the macro groups
+V12 are what the review showed. Release 1.4 adds a launch-on-capture transition-delay test and
+the timing mode ``atspeed`` (specification, Test, At-speed test). One reviewer
+who had only the requirements and the specification worked concrete cases
+through that subsection before the generator and the constraints changed,
+and rows W1 to W11 are what the review showed. The reshape also retires the premise of R10, since the macro groups
 no longer share any height.
 
 .. list-table::
@@ -334,4 +338,96 @@ no longer share any height.
      - low
      - The integration notes still said the BIST ports were tied off, and the read slack and hold-cell figures of Timing and sizes were stale.
      - Both documents were updated.
+     - none needed
+   * - W1
+     - high
+     - A broken functional enable gate of a table bank (its output stuck at 0) passes every test. In test
+       mode ``test_mode`` already holds that net at 0, and the fold taps the enable ahead of the
+       gate, so no scan pattern sees it. The memory test selects the BIST pins inside the macro and
+       never uses the functional enable. A hold-delay cell that the layout places between the fold's
+       tap and a macro data pin escapes both tests in the same way.
+     - The specification no longer claims that the stuck-at test covers the logic that drives the
+       functional macro pins. It names the escape: the gates that hold the enables low in test mode
+       and any cell between the fold's tap and the macro pin, counted as AU behind the memory
+       inputs. Moving the fold's taps to the macro pins, and a functional test of the macro pins,
+       are not done.
+     - open: no test covers these faults; counted in the AU cause memory inputs of both tests
+   * - W2
+     - medium
+     - The protocol did not place the ``scan_en`` edges against ``clk``. A tester that drops ``scan_en``
+       anywhere in the load cycle, or raises it near the capture pulse, can race the clock at the
+       flops.
+     - The protocol now gives every edge: ``scan_en`` changes 0 to 10 ns after a ``clk`` edge at the port,
+       as mode ``shift`` times it, the capture pulse lands on the cycle edge two shift periods after
+       the last load pulse with the launch 8.333 ns before it, and the first unload pulse follows
+       one shift period after the capture.
+     - sign-off mode ``shift`` and own check ``check-flat-timing`` (``scan_en`` setup and hold against 40
+       ns); gate-level run of ``make transition-test``
+   * - W3
+     - medium
+     - Every scan flop has ``SCE``, ``SCD`` and ``RESET_B`` pins, and ``scan_en`` and ``rst_n`` are
+       constant at both fast pulses, so their transition faults can never be launched and captured.
+       Counted with the stuck-at classes they sit in the denominator and cap the coverage below the
+       target.
+     - The specification classes them as AU on lines of their own, and tie nets as UD (W10). The target
+       stays at 85%, and the record gives the ceiling that these faults set.
+     - ``make transition-test``, report lines by cause
+   * - W4
+     - medium
+     - The clock-pin sentence (one of the two pulses is lost) contradicted the detection rule (a slow-to-
+       fall fault needs the pin at 1 before the launch, which a clock pin never is), so about 30,000
+       faults had three possible answers.
+     - One rule: a late edge on a clock-network pin moves both pulses alike, the generator does not target
+       these faults, and they count as ND on a line of their own.
+     - ``make transition-test``, report line clock network
+   * - W5
+     - medium
+     - Masking the endpoints of a path that cannot be closed at 120 MHz leaves a negative slack in mode
+       ``atspeed``, which sign-off judges in every mode, and a false path without a written reason
+       is not allowed.
+     - The specification says that such a path would get a ``set_false_path -to`` in mode ``atspeed``
+       alone, with its reason, from the same list that the patterns mask. Mode ``atspeed`` closed at
+       both levels and flat without one.
+     - sign-off ``slack`` in mode ``atspeed`` at both levels; own check ``check-flat-timing``
+   * - W6
+     - medium
+     - If the lane's timing views held only the functional arcs, a path from a top register through a lane
+       port into a memory wrapper's fold would be timed at the top without the fold and could pass
+       while the real path misses.
+     - The specification states that the lane's views leave ``scan_en`` and ``test_mode`` free, so they
+       carry the fold arcs too, and that the flat timing decides for paths across a lane edge.
+     - own check ``check-flat-timing``, mode ``atspeed``
+   * - W7
+     - medium
+     - The DC current limit is an average over time, and the launch cycle recurs once a pattern. A static
+       analysis of one cycle's power does not bound the droop right after the launch edge.
+     - The specification calls the launch-cycle check a static bound on one cycle, stricter than the DC
+       limit needs, and says that no check here analyses the dynamic droop.
+     - own check ``check-launch-power``; dynamic droop open
+   * - W8
+     - low
+     - The Test section said the port B capture registers see no pulse in test mode, and the Memory test
+       section that their gate follows the hold signal and they load zeros. A bench written from the
+       text cannot pick one.
+     - The Test section now says that they load zeros while ``test_mode`` is high, which is what the RTL
+       does (row V2).
+     - ``make scan-test`` and ``make transition-test`` at the gates
+   * - W9
+     - low
+     - "No chain ends on the first stage of the reset synchronizer" read as if the second stage could be on
+       a chain, where a loaded 0 would reset the block during shift.
+     - The Scan section now says that neither stage is scanned.
+     - own check ``scan-shift-top``; the generator's check of flops that are not scanned
+   * - W10
+     - low
+     - Read as the stuck-at rule, one of a tie net's two transition faults would be classed AU, although a
+       tie never moves.
+     - Both transition faults of a tie net are UD.
+     - ``make transition-test``; ``make transition-test-selftest``
+   * - W11
+     - low
+     - The diagnosis procedure raised ``test_mode`` and ``scan_en`` with ``clk`` still running at 120 MHz,
+       so an unknown number of fast edges shifted the chain before the 25 MHz shift, and the wrong
+       bit was read.
+     - The procedure now stops ``clk`` low, raises both signals, waits one shift period and then shifts.
      - none needed

@@ -272,7 +272,9 @@ Timing and sizes
 ----------------
 
 Clock ``clk`` runs at 8.333 ns in mode ``func`` and 40 ns in mode ``shift``
-(``scan_en`` and ``test_mode`` high). Setup uncertainty is 0.25 ns and hold
+(``scan_en`` and ``test_mode`` high). Mode ``atspeed`` times the at-speed
+test's launch and capture at 8.333 ns with ``test_mode`` high and ``scan_en``
+low (Test). Setup uncertainty is 0.25 ns and hold
 uncertainty 0.05 ns, with 5% derates early and late on cells and nets. The
 build inputs arrive 3.0 ns, the apply inputs 4.2 ns after the mean clock arrival
 at the registers, and the corrected output is required 3.3 ns before it.
@@ -390,8 +392,8 @@ and stitched by location after the first global placement. Each lane has four
 chains that start and end at its ports. Top chain 4 i + k enters lane i at its
 ``scan_in[k]``, and from the lane's ``scan_out[k]`` it runs through a segment
 of the top's own flops to the top's ``scan_out[4 i + k]``. Chains 16 to 19 hold
-the rest of the top's own flops. No chain ends on the first stage of the reset
-synchronizer.
+the rest of the top's own flops. Neither stage of the reset synchronizer is
+scanned.
 
 The segments balance the chains. With F scan flops of the top's own and lane
 chains of n(k) flops, the mean chain is M = (4 (n(0) + n(1) + n(2) + n(3)) + F)
@@ -468,8 +470,8 @@ that hold them low in test mode, and ``hold`` ahead of its OR with
 so four lanes given the same inputs and the same history give the same
 outputs. Every folded bit lands on a bit that the fill registers or the
 bank registers keep, and both keep all 32 bits. The port B capture
-registers of the hist macros see no capture pulse, because their clock gate is
-shut in test mode, so no scan flop captures a macro output.
+registers of the hist macros load zeros while ``test_mode`` is high, whenever
+their clock gate passes a pulse, so no scan flop captures a macro output.
 
 Some pins are classed by what the capture can show:
 
@@ -488,11 +490,109 @@ Some pins are classed by what the capture can show:
   its flops at the capture, which a pattern detects. Stuck inactive it can
   only show when ``rst_n`` falls, which the test never does, so it is AU.
   The two reset synchronizer stages are not scanned and are modelled at the
-  steady state that the shift clocks give them. The target is a stuck-at test coverage of at least 95% for the whole
+  steady state that the shift clocks give them.
+
+The target is a stuck-at test coverage of at least 95% for the whole
 block, the flat top with its four lanes, counted over the uncollapsed faults.
 Test coverage is the detected faults over all faults less those that are
 undetectable in the circuit itself. The scan test generation notes define the
 fault classes and the model.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The stuck-at test captures at 25 MHz, so it misses a resistive via, a weak
+driver or a slow transition that only shows at 120 MHz. A launch-on-capture
+transition-delay test runs beside it on the same chains:
+
+- ``test_mode`` and ``rst_n`` are held high, and every other input that is
+  not a scan port is held low, as in the stuck-at test. Output ports are not
+  observed.
+- Each pattern is loaded at 25 MHz with ``scan_en`` high. ``scan_en`` then
+  falls and settles for at least one shift period (40 ns) with no clock
+  pulse. A launch pulse and a capture pulse 8.333 ns apart follow with
+  ``scan_en`` low, and the pattern is unloaded while the next one loads.
+- ``scan_en`` changes 0 to 10 ns after a ``clk`` edge at the port, as mode
+  ``shift`` times it. It falls after the last load pulse, the capture pulse
+  lands on the tester's cycle edge two shift periods after that load pulse,
+  and the launch pulse comes 8.333 ns before it, 71.7 ns after the last load
+  pulse. ``scan_en`` rises after the capture pulse, and the first unload pulse
+  follows one shift period later.
+- The chip's clock controller gives the two fast pulses. The block adds no
+  clock source and no clock multiplexer, and it sees ``clk`` as in
+  functional use.
+
+The loaded state S0 sets the logic before the launch. Each flop whose clock
+path passes the launch pulse takes its next state, which gives S1, and the
+flops that the capture pulse reaches take the next state of S1, which is
+unloaded. A clock gate holds its enable through each high phase of the
+clock, and its test pin ``scan_en`` is low at both fast pulses, so it passes
+the launch pulse when its functional enable is high in S0 and the capture
+pulse when that enable is high in S1. A flop that the launch pulse misses
+holds its loaded value into S1, and one that the capture pulse misses is
+unloaded with its S1 value. While ``test_mode`` is high the memory wrappers
+return their fold of the macro inputs (table above), so a pattern launches
+on a wrapper's inputs and captures the fold in the read data registers in
+the same 8.333 ns as any other register path. The memory test controller's
+request register takes ``mbist_en`` low, so a loaded controller state runs
+as logic like any other. The two reset synchronizer stages stay at their
+steady state through both pulses, because ``rst_n`` and their tied input do
+not move.
+
+Mode ``atspeed`` times this capture at both levels and in the flat timing
+across the hierarchy, at the slow and the fast corner with the functional
+uncertainties and derates: ``clk`` at 8.333 ns, ``test_mode`` held high and
+``scan_en`` held low by case analysis. Mode ``func`` holds ``test_mode`` low,
+so only ``atspeed`` times the paths that test mode opens, such as the
+wrappers' folds. The held inputs and the unobserved outputs keep the port
+delays of mode ``func``. Both ends of those paths are registers, so this
+adds no false miss and takes no exception. The settled ``scan_en`` is timed
+against 40 ns in mode ``shift``. The lane's timing views leave ``scan_en``
+and ``test_mode`` free, so at the top they carry the fold arcs as well as the
+functional ones, and the flat timing across the hierarchy decides for paths
+that cross a lane edge. The locked limits name the modes ``func`` and
+``shift``, and the project's own sign-off configuration adds ``atspeed`` with
+its clock at the functional period. A path that cannot be closed would get a
+``set_false_path -to`` in mode ``atspeed`` alone, with its reason, from the
+same endpoint list that the patterns mask, and the record would give the
+coverage that costs. No such path exists at present.
+
+The fault list holds a slow-to-rise and a slow-to-fall fault at every pin of
+the stuck-at fault list, with the same netlists, memory model, classes and
+counting. A slow-to-rise fault at a pin is detected when the pin is 0 before
+the launch and the pin stuck at 0 after the launch is seen at a flop that
+the capture pulse reaches. Slow-to-fall is the same with 1. Some faults follow
+from the protocol alone:
+
+- A tie net never moves, so both of its faults are undetectable in the
+  circuit itself (UD).
+- The ``SCE``, ``SCD`` and ``RESET_B`` pins of the scan flops, and the logic
+  that only ``scan_en``, ``rst_n`` or the scan path feeds, never see a
+  transition that a capture takes, because ``scan_en`` and ``rst_n`` are
+  constant at both pulses. These faults are AU, and the report gives their
+  count on lines of their own. With three such pins on every scan flop they
+  cap the coverage well below 100%.
+- A late edge on a clock-network pin moves both fast pulses of the flops
+  behind it alike, which leaves their capture unchanged in a logic model.
+  The generator does not target these faults. They count as ND on a line of
+  their own (clock network), so they lower the coverage.
+
+The target is a transition test coverage of at least 85% for the whole
+block, counted over the uncollapsed faults. The scan test generation notes
+give the collapse rules and the classes.
+
+A test of P patterns on chains of at most L cells takes 2 + P (L + 2) + L
+cycles at 25 MHz: the two reset-release pulses, then for each pattern its
+load, the settling cycle and one cycle that holds the two fast pulses, and
+the last unload. The launch switches many flops in one 8.333 ns cycle. The
+pattern with the most switching in that cycle, by the generator's own count,
+sets the launch-cycle power. Its IR drop at 1.25 times that power, and the
+current density that power gives, are held to the workload's limits (Power),
+as a static bound on one cycle. This is stricter than the DC current limit
+needs, because the cycle recurs once a pattern, and it does not bound the
+dynamic droop right after the launch edge, which no check here analyses. If
+a limit is exceeded, the pattern fill is constrained and the record gives
+the coverage and patterns that it costs.
 
 Memory test
 -----------
@@ -711,9 +811,9 @@ Diagnosis
 Each lane's controller has one sticky fail flag a macro, in this order:
 ``u_hist0``, ``u_hist1``, ``u_lut0``, ``u_lut1``, ``u_lut2``. The flags are
 scan flip-flops, and they keep their value until the next test starts or a
-reset. To find the failing macro, keep ``rst_n`` high after the test, raise
-``test_mode`` and ``scan_en`` together and shift at 25 MHz as in the stuck-at
-test. The chain table that comes with the test files gives each flag's chain
+reset. To find the failing macro, keep ``rst_n`` high after the test, stop
+``clk`` low, raise ``test_mode`` and ``scan_en`` together, wait one shift
+period and shift at 25 MHz as in the stuck-at test. The chain table that comes with the test files gives each flag's chain
 and position p, and a chain of length L shows the flag on its ``scan_out``
 after L - 1 - p shift pulses.
 
@@ -734,5 +834,9 @@ It does not detect data retention faults (there is no pause), faults of the
 bit-mask pins and write masking (the masks are all ones), read-disturb and
 other dynamic faults, linked coupling and pattern-sensitive faults, faults
 that only a simultaneous access to both ports shows, or faults of a macro's
-functional pins, which the test never selects. The logic that drives those
-pins is covered by the stuck-at test through the wrappers' fold (Test).
+functional pins, which the test never selects. The stuck-at test sees the
+logic that drives those pins only up to the point where the wrapper's fold
+taps it (Test). The wrapper's gates that hold the enables low in test mode,
+and any buffer or hold-delay cell that the layout places between the tap and
+the macro pin, are tested by neither test, and their faults are counted as AU
+behind the memory inputs.
