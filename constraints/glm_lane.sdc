@@ -25,10 +25,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # MODE PINS
 # The flow leaves scan_en and test_mode free, so that the enable tree is built for the functional clock and
 # shift paths get hold repair. Functional use holds both low. Shift holds only test_mode, so that scan_en is
-# timed as an input of the shift clock.
+# timed as an input of the shift clock. The at-speed launch and capture hold test_mode high and scan_en low.
 if {$signoff_run} {
   if {$lane_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
+  } elseif {$lane_mode eq "atspeed"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
   } else {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }

@@ -37,6 +37,8 @@ The top's budgets are the specification's: build inputs arrive 3.0 ns and
 apply inputs 4.2 ns after the mean clock arrival at the registers, and the
 corrected output is required 3.3 ns before the next edge. Other inputs take
 3.0 ns and other outputs 3.3 ns. In mode ``shift`` every port has 10 ns.
+Mode ``atspeed`` (the at-speed test's launch and capture, with ``test_mode``
+held high and ``scan_en`` low) keeps the budgets of mode ``func``.
 
 Every lane port is registered at both ends, in the lane and in the top. The
 only logic between the two registers is wire and repeaters, up to about
@@ -60,6 +62,10 @@ lane input and output, and the lane keeps 3.1 ns (8.333 ns less 5.0 ns and the
      - ``shift``
      - 0 to 10.0
      - 0 to 10.0
+   * - all
+     - ``atspeed``
+     - 0 to 5.0
+     - 0 to 5.0
 
 Supply
 ------
@@ -514,7 +520,7 @@ copy.
        metal resistance times 1.17 and 0.83, from the filled layout with the
        fill grounded
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_atspeed.sdc``
      - each checked to time the layout as the project's SDC does in its mode
    * - stuck-at test (top only)
      - ``test/glm_top.patterns``, ``.chains``, ``.masks``, ``.faults``,

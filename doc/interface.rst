@@ -18,7 +18,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - 120 MHz in mode ``func``, 25 MHz in mode ``shift``
+     - 120 MHz in mode ``func``, 25 MHz in mode ``shift``, two pulses 8.333 ns
+       apart for the at-speed test's launch and capture (mode ``atspeed``)
    * - ``rst_n``
      - in
      - 1

@@ -14,10 +14,30 @@ sdc = ["constraints/glm_lane.sdc"]
 name = "shift"
 sdc = ["constraints/glm_lane.sdc"]
 
+# The at-speed test's launch and capture, at the functional period (specification, Test)
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/glm_lane.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["atspeed"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
 # Lane port budgets, derived in the specification (Timing and sizes)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["atspeed"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 against = "mean"

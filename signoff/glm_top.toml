@@ -18,6 +18,44 @@ sdc = ["constraints/glm_top.sdc"]
 name = "shift"
 sdc = ["constraints/glm_top.sdc"]
 
+# The at-speed test's launch and capture, at the functional period and with the functional port budgets
+# (specification, Test)
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/glm_top.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["atspeed"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["apply_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["build_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["corr_*"]
+modes = ["atspeed"]
+output_ns = [0.0, 3.3]
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["atspeed"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -31,6 +69,13 @@ from = ["rst_n"]
 to = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
 modes = ["shift"]
 reason = "rst_n stays high through scan shift, and a reset released through the same two-stage glm_reset_sync follows shift before functional use (specification, Scan)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
+modes = ["atspeed"]
+reason = "rst_n stays high through the at-speed test, whose launch and capture follow a shift, and a reset released through the same two-stage glm_reset_sync follows it before functional use (specification, Test)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,7 +6,7 @@
 VIEWS = $(BUILD)/views
 VIEW_THREADS ?= 4
 VIEW_CORNERS = slow typ fast
-VIEW_MODES = func shift
+VIEW_MODES = func shift atspeed
 VIEW_PYTHON = $(or $(PYTHON_EXE),python3)
 VIEW_CHECK = $(VIEW_PYTHON) $(PROJECT_DIR)/flow/views/check_views.py
 VIEW_LAYER_MAP = $(IHP_PLATFORM)/sg13g2.map

@@ -4,7 +4,7 @@ set -u
 check=${1:-}
 case $check in
   flat_timing)
-    modes=${FLAT_MODES:-"func shift"}
+    modes=${FLAT_MODES:-"func shift atspeed"}
     corners=${FLAT_CORNERS:-"slow fast"}
     ;;
   clock_tree)
