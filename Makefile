@@ -140,20 +140,38 @@ LANE_ABSTRACT = $(LANE_BUILD)/abstract
 TYP_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-# The top is built on the lane after its fill stage, and the lane's views take their parasitics with the fill.
+# The top is built on the lane after its refill. Each corner's view is timed on its own extraction of the refilled
+# layout at the corner's scaled rules, with the fill as the hand-off views take it (VIEW_FILL_CORNER).
 LANE_ECO = $(LANE_BUILD)/eco
 LANE_FILL = $(LANE_BUILD)/fill
-LANE_VIEW_ODB = $(LANE_FILL)/8_fill.odb
-LANE_VIEW_ENV = CLOCK_TREE_BUILT=1 DESIGN_SPEF=$(LANE_FILL)/8_fill.spef
+LANE_VIEW_ODB = $(LANE_BUILD)/refill/10_refill.odb
+LANE_ABSTRACT_CORNERS = slow typ fast
+
+$(LANE_ABSTRACT)/stamps/abstract.sum: STAMP_FILES = $(LANE_VIEW_ODB) $(LANE_SDC) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+  flow/common/abstract.tcl flow/common/abstract_lef.tcl flow/views/extract.tcl flow/views/corner_rules.py \
+  flow/fill/ground_fill.tcl tools/tools.mk
+$(LANE_ABSTRACT)/stamps/abstract.sum: STAMP_TEXT = $(foreach corner,$(LANE_ABSTRACT_CORNERS),$(corner) $(VIEW_RC_$(corner)) \
+  fill $(VIEW_FILL_$(corner)))
+$(LANE_ABSTRACT)/stamps/abstract.sum: FORCE $(LANE_BUILD)/refill/10_refill.gds
+	$(update_stamp)
+
 lane-abstract: $(LANE_ABSTRACT)/glm_lane.lef
-$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_FILL)/8_fill.gds
+$(LANE_ABSTRACT)/glm_lane.lef: $(LANE_ABSTRACT)/stamps/abstract.sum
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_SDC) > $(LANE_ABSTRACT)/glm_lane_views.sdc
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  LIB_FILES="$$libs" CORNER=$$corner RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl $(LANE_VIEW_ENV) \
-	    DESIGN_ODB=$(LANE_VIEW_ODB) DESIGN_SDC=$(LANE_ABSTRACT)/glm_lane_views.sdc \
-	    MODEL_LIB=$(LANE_ABSTRACT)/glm_lane_$$corner.lib \
+	for corner in $(LANE_ABSTRACT_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; scale="$(VIEW_RC_slow)"; fill=$(VIEW_FILL_slow);; \
+	    typ) libs="$(TYP_LIBS)"; scale="$(VIEW_RC_typ)"; fill=$(VIEW_FILL_typ);; \
+	    fast) libs="$(FAST_LIBS)"; scale="$(VIEW_RC_fast)"; fill=$(VIEW_FILL_fast);; \
+	  esac; \
+	  python3 flow/views/corner_rules.py $(VIEW_RULES) $(LANE_ABSTRACT)/$$corner.rules $$scale || exit 1; \
+	  DESIGN_ODB=$(LANE_VIEW_ODB) EXTRACTION_RULES=$(LANE_ABSTRACT)/$$corner.rules EXTRACT_FILL=$$fill \
+	    DESIGN_SPEF=$(LANE_ABSTRACT)/glm_lane_$$corner.spef $(PNR) flow/views/extract.tcl \
+	    > $(LANE_ABSTRACT)/spef_$$corner.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/spef_$$corner.log; exit 1; }; \
+	  LIB_FILES="$$libs" CORNER=$$corner RC_SCRIPT=$(IHP_PLATFORM)/setRC.tcl CLOCK_TREE_BUILT=1 \
+	    DESIGN_SPEF=$(LANE_ABSTRACT)/glm_lane_$$corner.spef DESIGN_ODB=$(LANE_VIEW_ODB) \
+	    DESIGN_SDC=$(LANE_ABSTRACT)/glm_lane_views.sdc MODEL_LIB=$(LANE_ABSTRACT)/glm_lane_$$corner.lib \
 	    $(PNR) flow/common/abstract.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
 	DESIGN_ODB=$(LANE_VIEW_ODB) ABSTRACT_LEF=$@ $(PNR) flow/common/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
@@ -174,10 +192,11 @@ include tests/mbist/mbist.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and through its ECO and fill stages, the sign-off command on each level, then
-# the project's own checks, the equivalence proofs of the final netlists and the hand-off views.
+# Every level from a clean checkout to GDS and through its ECO, fill, fill ECO and refill stages, the sign-off command on
+# each level, then the project's own checks, the equivalence proofs of the final netlists and the hand-off views.
 .PHONY: signoff
-signoff: lane-final lane-eco lane-fill lane-abstract top-final top-eco top-fill lane-sources-check
+signoff: lane-final lane-eco lane-fill lane-fill-eco lane-refill lane-abstract top-final top-eco top-fill top-fill-eco \
+  top-refill lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=7_eco
+	$(MAKE) signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=9_fill_eco

@@ -3,8 +3,8 @@ design = "designs/glm_lane.json"
 
 [files]
 synth = "build/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/1_2_yosys.v"
-def = "build/glm_lane/fill/8_fill.def"
-gds = "build/glm_lane/fill/8_fill.gds"
+def = "build/glm_lane/refill/10_refill.def"
+gds = "build/glm_lane/refill/10_refill.gds"
 
 [[mode]]
 name = "func"

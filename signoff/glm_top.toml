@@ -3,8 +3,8 @@ design = "designs/glm_top.json"
 
 [files]
 synth = "build/glm_top/results/ihp-sg13g2/glm_top/base/1_2_yosys.v"
-def = "build/glm_top/fill/8_fill.def"
-gds = "build/glm_top/fill/8_fill.gds"
+def = "build/glm_top/refill/10_refill.def"
+gds = "build/glm_top/refill/10_refill.gds"
 
 # The kit's density rules are die-level rules, so the top judges them on the whole die, lanes and SRAMs included.
 [decks]
@@ -89,7 +89,7 @@ reason = "scan flops are swapped and stitched in the layout flow, which also app
 [[macro]]
 name = "glm_lane"
 lef = "build/glm_lane/abstract/glm_lane.lef"
-gds = "build/glm_lane/fill/8_fill.gds"
+gds = "build/glm_lane/refill/10_refill.gds"
 report = "build/signoff/glm_lane/report.json"
 lib = { slow = "build/glm_lane/abstract/glm_lane_slow.lib", typical = "build/glm_lane/abstract/glm_lane_typ.lib", fast = "build/glm_lane/abstract/glm_lane_fast.lib" }
 

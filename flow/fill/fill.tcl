@@ -1,10 +1,11 @@
 set started [clock milliseconds]
 set scripts [file dirname [file normalize [info script]]]
 set out $::env(FILL_DIR)
+set name $::env(FILL_NAME)
 source $scripts/ground_fill.tcl
+source $scripts/metal_fill.tcl
 read_db $::env(FILL_INPUT)
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set lines [list "Fill stage of [$block getName]" "" "input        $::env(FILL_INPUT)" "rules        $::env(FILL_CONFIG)"]
 
 # DECOUPLING CELLS
@@ -28,55 +29,17 @@ dict for {master count} $placed {
 }
 
 # METAL FILL
-# The rules take the kit's fill sizes and spacings, with the level's own spacing to other metal. Layers left
-# out of FILL_LAYERS belong to the level above.
-# Fill keeps 1.5 um inside the die edge, so that the chip's own shapes along the outline stay clear of it.
-# Fill on the SRAMs' own metals stays off their footprint, since their LEF obstructions leave gaps.
-density_fill -rules $::env(FILL_CONFIG)
-set margin [ord::microns_to_dbu 1.5]
-set inner [odb::Rect]
-$inner init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
-  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    lappend macro_boxes [[$inst getBBox] getBox]
-  }
-}
-set macro_layers {Metal1 Metal2 Metal3 Metal4}
-set counts [dict create]
-set removed 0
-foreach fill [$block getFills] {
-  set layer [[$fill getTechLayer] getName]
-  set box [$fill getRect]
-  set drop [expr {$layer ni $::env(FILL_LAYERS) || ![$inner contains $box]}]
-  if {!$drop && $layer in $macro_layers} {
-    foreach macro $macro_boxes {
-      if {[$macro overlaps $box]} {
-        set drop 1
-        break
-      }
-    }
-  }
-  if {$drop} {
-    odb::dbFill_destroy $fill
-    incr removed
-  } else {
-    dict incr counts $layer
-  }
-}
-dict for {layer count} $counts {
+dict for {layer count} [metal_fill] {
   lappend lines [format "%-12s %d fill shapes" $layer $count]
 }
-lappend lines [format "%-12s %d fill shapes" removed $removed]
 
 # OUTPUTS
 # The fill changes no connection, so the netlist must match the input's.
-write_db $out/8_fill.odb
+write_db $out/$name.odb
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-write_def $out/8_fill.def
+write_def $out/$name.def
 set types {^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)}
 set physical {}
 foreach library [$database getLibs] {
@@ -87,7 +50,7 @@ foreach library [$database getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $out/8_fill.v
+write_verilog -remove_cells $physical $out/$name.v
 
 # PARASITICS WITH FILL
 # Sign-off's extraction reads no fill shapes, so for the project's own extraction the fill joins a grounded net.
@@ -95,7 +58,7 @@ write_verilog -remove_cells $physical $out/8_fill.v
 ground_fill
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/8_fill.spef
+write_spef $out/$name.spef
 
 lappend lines "" [format "run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 set channel [open $out/fill_report.txt w]

@@ -1,7 +1,7 @@
 .PHONY: views views-lane views-top views-selftest
 
 # HAND-OFF VIEWS
-# The views read the filled databases without rebuilding them, so run lane-fill and top-fill first.
+# The views read the refilled databases without rebuilding them, so run lane-refill and top-refill first.
 # Each view is read back in the recipe that writes it, and a view that fails is deleted.
 VIEWS = $(BUILD)/views
 VIEW_THREADS ?= 4
@@ -20,17 +20,25 @@ VIEW_RC_slow = --resistance 1.17 --capacitance 1.12
 VIEW_RC_typ = --resistance 1 --capacitance 1
 VIEW_RC_fast = --resistance 0.83 --capacitance 0.88
 
+# FILL
+# Floating fill lies between the layout without fill and the fill grounded. The slow corner takes the fill grounded,
+# which slows every path most, and the fast corner the layout without fill, which leaves hold paths fastest. The
+# typical corner keeps the fill grounded.
+VIEW_FILL_slow = 1
+VIEW_FILL_typ = 1
+VIEW_FILL_fast = 0
+
 # LEVELS
-VIEW_ODB_glm_lane = $(LANE_BUILD)/fill/8_fill.odb
-VIEW_GDS_glm_lane = $(LANE_BUILD)/fill/8_fill.gds
+VIEW_ODB_glm_lane = $(LANE_BUILD)/refill/10_refill.odb
+VIEW_GDS_glm_lane = $(LANE_BUILD)/refill/10_refill.gds
 VIEW_SDC_glm_lane = $(LANE_SDC)
 VIEW_LIBS_glm_lane_slow = $(SLOW_LIBS)
 VIEW_LIBS_glm_lane_typ = $(TYP_LIBS)
 VIEW_LIBS_glm_lane_fast = $(FAST_LIBS)
 
 # The top times its lanes by their hand-off views of the same corner.
-VIEW_ODB_glm_top = $(TOP_BUILD)/fill/8_fill.odb
-VIEW_GDS_glm_top = $(TOP_BUILD)/fill/8_fill.gds
+VIEW_ODB_glm_top = $(TOP_BUILD)/refill/10_refill.odb
+VIEW_GDS_glm_top = $(TOP_BUILD)/refill/10_refill.gds
 VIEW_SDC_glm_top = $(TOP_SDC)
 VIEW_LIBS_glm_top_slow = $(filter $(IHP_PLATFORM)/lib/%,$(SLOW_LIBS)) $(VIEWS)/glm_lane/glm_lane_slow.lib
 VIEW_LIBS_glm_top_typ = $(filter $(IHP_PLATFORM)/lib/%,$(TYP_LIBS)) $(VIEWS)/glm_lane/glm_lane_typ.lib
@@ -55,7 +63,7 @@ $$($(1)_STAMPS)/design.sum $$($(1)_STAMPS)/gds.sum: STAMP_TEXT =
 $$($(1)_STAMPS)/design.sum: STAMP_FILES = $$(VIEW_ODB_$(1)) $$(VIEW_SCRIPTS)
 $$($(1)_STAMPS)/gds.sum: STAMP_FILES = $$(VIEW_GDS_$(1)) $$(VIEW_LAYER_MAP) $$(VIEW_SCRIPTS)
 $$($(1)_STAMPS)/spef.sum: STAMP_FILES = $$(VIEW_ODB_$(1)) $$(VIEW_RULES) $$(VIEW_SCRIPTS)
-$$($(1)_STAMPS)/spef.sum: STAMP_TEXT = $$(foreach corner,$(VIEW_CORNERS),$$(corner) $$(VIEW_RC_$$(corner)))
+$$($(1)_STAMPS)/spef.sum: STAMP_TEXT = $$(foreach corner,$(VIEW_CORNERS),$$(corner) $$(VIEW_RC_$$(corner)) fill $$(VIEW_FILL_$$(corner)))
 $$($(1)_STAMPS)/timing.sum: STAMP_FILES = $$(VIEW_SDC_$(1)) $$(sort $$(foreach corner,$(VIEW_CORNERS),$$(VIEW_LIBS_$(1)_$$(corner)))) \
   $$(VIEW_SCRIPTS)
 $$($(1)_STAMPS)/timing.sum: STAMP_TEXT = $(VIEW_MODES)
@@ -95,7 +103,7 @@ $$($(1)_VIEW)/$(1)_pg.v: $$($(1)_WORK)/design.dump
 $$(foreach corner,$(VIEW_CORNERS),$$($(1)_VIEW)/$(1)_$$(corner).spef): $$($(1)_VIEW)/$(1)_%.spef: \
   $$($(1)_STAMPS)/spef.sum $$($(1)_WORK)/design.dump
 	$$(VIEW_PYTHON) flow/views/corner_rules.py $$(VIEW_RULES) $$($(1)_WORK)/$$*.rules $$(VIEW_RC_$$*)
-	DESIGN_ODB=$$(VIEW_ODB_$(1)) EXTRACTION_RULES=$$($(1)_WORK)/$$*.rules DESIGN_SPEF=$$@ \
+	DESIGN_ODB=$$(VIEW_ODB_$(1)) EXTRACTION_RULES=$$($(1)_WORK)/$$*.rules EXTRACT_FILL=$$(VIEW_FILL_$$*) DESIGN_SPEF=$$@ \
 	  $$(PNR) flow/views/extract.tcl > $$($(1)_WORK)/spef_$$*.log 2>&1 || { tail -20 $$($(1)_WORK)/spef_$$*.log; exit 1; }
 	$$(VIEW_CHECK) spef $$($(1)_WORK)/design.dump $$@
 

@@ -34,15 +34,21 @@ check-bist-timing:
 	  FLAT_THREADS=$(CHECKS_THREADS) $(CHECKS)/flat_sta.sh bist_timing
 
 # TIMING WITH FILL
-# Both levels' filled layouts extracted by the project's own extraction, once with the fill grounded and once
-# without it, and timed alone and flat at both corners in both modes. The lane's timing views come first.
+# Both levels' refilled layouts extracted by the project's own extraction, once with the fill grounded and once
+# without it, and timed alone and flat at both corners in every mode. Setup is judged with the fill grounded at the
+# slow corner, hold without fill at the fast corner. The lane's timing views come first.
+FILL_TIMING_MODES = func shift atspeed
 check-fill-timing: PNR_THREADS = $(CHECKS_THREADS)
 check-fill-timing:
-	BUILD=$(BUILD) PNR="$(PNR)" EXTRACTION_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules \
-	  FILL_TIMING_OUT=$(CHECKS_BUILD)/fill_timing FILL_TIMING_THREADS=$(CHECKS_THREADS) $(CHECKS)/fill_timing.sh
+	BUILD=$(BUILD) PNR="$(PNR)" EXTRACTION_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules FILL_TIMING_MODES="$(FILL_TIMING_MODES)" \
+	  SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FILL_TIMING_OUT=$(CHECKS_BUILD)/fill_timing \
+	  FILL_TIMING_THREADS=$(CHECKS_THREADS) $(CHECKS)/fill_timing.sh
 
-# An extraction that shows no fill, and a level timed with a SPEF missing, must both fail.
+# An extraction that shows no fill, a level timed with a SPEF missing, and a hold miss at the fast corner without
+# fill (0.5 ns of hold uncertainty added) must each fail.
 FILL_TIMING_LANE = $(CHECKS_BUILD)/fill_timing/without/glm_lane
+FILL_TIMING_FAST_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 # Each must fail for the reason given, not for a missing input.
 check-fill-timing-selftest:
 	ls $(FILL_TIMING_LANE)/parasitics/slow_1p08V_125C.spef $(FILL_TIMING_LANE)/layout/final.v > /dev/null
@@ -57,17 +63,26 @@ check-fill-timing-selftest:
 	  LEVEL_LIBS="$(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS_SLOW))" \
 	  sta -no_init -no_splash -exit $(CHECKS)/level_timing.tcl > $(CHECKS_BUILD)/fill_timing_selftest/level.log 2>&1
 	grep -q "drivers have no parasitics" $(CHECKS_BUILD)/fill_timing_selftest/level.log
+	{ cat $(PROJECT_DIR)/constraints/glm_lane.sdc; echo 'set_clock_uncertainty -hold 0.5 [all_clocks]'; } \
+	  > $(CHECKS_BUILD)/fill_timing_selftest/hold.sdc
+	-LEVEL_TOP=glm_lane LEVEL_NETLIST=$(FILL_TIMING_LANE)/layout/final.v \
+	  LEVEL_SPEF=$(FILL_TIMING_LANE)/parasitics/fast_1p32V_m40C.spef LEVEL_SDC=$(CHECKS_BUILD)/fill_timing_selftest/hold.sdc \
+	  LEVEL_MODE=func LEVEL_CORNER=fast_1p32V_m40C LEVEL_LIBS="$(FILL_TIMING_FAST_LIBS)" \
+	  sta -no_init -no_splash -exit $(CHECKS)/level_timing.tcl > $(CHECKS_BUILD)/fill_timing_selftest/hold.log 2>&1
+	! bash -c '. $(CHECKS)/fill_bounds.sh && judge $$0 hold func fast_1p32V_m40C selftest' \
+	  $(CHECKS_BUILD)/fill_timing_selftest/hold.log > $(CHECKS_BUILD)/fill_timing_selftest/judge.log
+	grep -q "selftest: hold slack negative" $(CHECKS_BUILD)/fill_timing_selftest/judge.log
 
 # LANE DENSITY
 # The density rules are judged on the whole die in the top's sign-off. The lane's filled GDS must meet every
 # rule that is its own, which leaves out TopMetal2, the top's layer over the lanes.
 DENSITY_ARGS = --top glm_lane --threads $(CHECKS_THREADS) --owned-above TM2.c
 check-density-lane:
-	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/fill/8_fill.gds --out $(CHECKS_BUILD)/density_lane $(DENSITY_ARGS)
+	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/refill/10_refill.gds --out $(CHECKS_BUILD)/density_lane $(DENSITY_ARGS)
 
 # The same deck on the top's GDS gives the whole die's figures of each layer, which the sign-off run judges.
 density-top:
-	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_top/fill/8_fill.gds --out $(CHECKS_BUILD)/density_top \
+	python3 $(CHECKS)/density.py --gds $(BUILD)/glm_top/refill/10_refill.gds --out $(CHECKS_BUILD)/density_top \
 	  --top glm_top --threads $(CHECKS_THREADS)
 
 # The lane before its fill stage must fail on its density rules.
@@ -80,7 +95,7 @@ check-density-lane-selftest:
 # DECOUPLING CAPACITANCE
 decap-capacitance:
 	python3 $(CHECKS)/decap_capacitance.py --deck $(CHECKS)/decap.cir --work $(CHECKS_BUILD)/decap \
-	  --report glm_lane $(BUILD)/glm_lane/fill/fill_report.txt --report glm_top $(BUILD)/glm_top/fill/fill_report.txt
+	  --report glm_lane $(BUILD)/glm_lane/refill/fill_report.txt --report glm_top $(BUILD)/glm_top/refill/fill_report.txt
 
 # MAPS
 # A release keeps the maps of its own IR and current-density check, with the commit that drew them.

@@ -21,7 +21,7 @@ endef
 
 # LANE
 # The registers that the sign-off RTL check leaves to simulation must be among those proved.
-EQ_LANE_ODB = $(LANE_BUILD)/eco/7_eco.odb
+EQ_LANE_ODB = $(LANE_BUILD)/fill_eco/9_fill_eco.odb
 EQ_LANE_REGISTERS = u_apply.cor_pixel u_apply.upper_row u_apply.lower_row
 
 eq-lane-final:
@@ -32,7 +32,7 @@ eq-lane-final:
 
 # TOP
 # The lanes are boxes here, known by their slow view, and compared at their pins.
-EQ_TOP_ODB = $(TOP_BUILD)/eco/7_eco.odb
+EQ_TOP_ODB = $(TOP_BUILD)/fill_eco/9_fill_eco.odb
 EQ_TOP_REGISTERS = $(foreach column,0 1 2 3,u_lut_expand.g_column[$(column)].term) u_lut_expand
 
 eq-top-final:

@@ -12,10 +12,14 @@ rules=${EXTRACTION_RULES:?EXTRACTION_RULES is not set}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 abstract=$build/glm_lane/abstract
+signoff_lane=${SIGNOFF_LANE:-$build/signoff/glm_lane}
+signoff_top=${SIGNOFF_TOP:-$build/signoff/glm_top}
+modes=${FILL_TIMING_MODES:-"func shift atspeed"}
 export PROJECT_DIR=$project
 rm -rf "$out"
 mkdir -p "$out"
 failed=0
+. "$here/fill_bounds.sh"
 
 # CORNERS
 # Sign-off's extraction corners, as for the hand-off views: resistance and capacitance scaled from nominal.
@@ -39,18 +43,20 @@ sram_corner() {
 }
 
 # EXTRACTION
-# Each level's filled database is extracted with its fill grounded and with the fill left out.
+# Each level's refilled database is extracted with its fill grounded and with the fill left out.
 for corner in slow fast; do
   python3 "$project/flow/views/corner_rules.py" "$rules" "$out/$corner.rules" $(corner_scale $corner) || failed=1
   for level in glm_lane glm_top; do
     for fill in with without; do
       folder=$out/$fill/$level
       mkdir -p "$folder/layout" "$folder/parasitics"
-      ln -sf "$build/signoff/$level/layout/final.v" "$folder/layout/final.v"
+      signoff_dir=$signoff_lane
+      [ $level = glm_top ] && signoff_dir=$signoff_top
+      ln -sf "$signoff_dir/layout/final.v" "$folder/layout/final.v"
       spef=$folder/parasitics/$(cell_corner $corner).spef
       extract=1
       [ $fill = without ] && extract=0
-      if ! DESIGN_ODB=$build/$level/fill/8_fill.odb EXTRACTION_RULES=$out/$corner.rules EXTRACT_FILL=$extract \
+      if ! DESIGN_ODB=$build/$level/refill/10_refill.odb EXTRACTION_RULES=$out/$corner.rules EXTRACT_FILL=$extract \
           DESIGN_SPEF=$spef $pnr "$project/flow/views/extract.tcl" > "$folder/extract_$corner.log" 2>&1 \
           || [ ! -s "$spef" ]; then
         echo "$level $corner $fill fill: extraction failed, see $folder/extract_$corner.log"
@@ -77,7 +83,7 @@ for fill in with without; do
     sram=$(sram_corner $corner)
     lane_libs="$cells/sg13g2_stdcell_$cell.lib $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram.lib \
 $srams/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib"
-    for mode in func shift; do
+    for mode in $modes; do
       for level in glm_lane glm_top; do
         libs=$lane_libs
         sdc=$project/constraints/glm_lane.sdc
@@ -89,31 +95,23 @@ $srams/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib"
         LEVEL_TOP=$level LEVEL_NETLIST=$out/$fill/$level/layout/final.v LEVEL_SPEF=$out/$fill/$level/parasitics/$cell.spef \
           LEVEL_SDC=$sdc LEVEL_LIBS="$libs" LEVEL_MODE=$mode LEVEL_CORNER=$cell \
           "$sta" -no_init -no_splash -threads "$threads" -exit "$here/level_timing.tcl" > "$log" 2>&1
-        status=$?
         grep -E "^(setup|hold) " "$log" | sed "s/^/$fill fill  $level  /"
-        if [ "$(tail -n 1 "$log")" != "PASS level_timing" ] && [ $fill = with ]; then
-          echo "$level $mode $corner with fill: failed (exit $status), see $log"
-          failed=1
-        elif ! grep -q -E "^(PASS|FAIL) level_timing$" "$log"; then
-          echo "$level $mode $corner without fill: did not finish, see $log"
-          failed=1
-        fi
+        judge "$log" "$(judged_kind $fill $corner)" $mode $cell "$level $mode $corner $fill fill" || failed=1
       done
     done
   done
 
   # FLAT
   SIGNOFF_TOP=$out/$fill/glm_top SIGNOFF_LANE=$out/$fill/glm_lane FLAT_OUT=$out/$fill/flat FLAT_THREADS=$threads \
-    "$here/flat_sta.sh" flat_timing > "$out/$fill/flat.log" 2>&1
-  status=$?
+    FLAT_MODES="$modes" FLAT_CORNERS="slow fast" "$here/flat_sta.sh" flat_timing > "$out/$fill/flat.log" 2>&1
   grep -E "^  (setup|hold|scan_en) " "$out/$fill/flat.log" | sed "s/^  /$fill fill  flat  /"
-  if [ $fill = with ] && [ $status -ne 0 ]; then
-    echo "flat timing with fill failed, see $out/$fill/flat.log"
-    failed=1
-  elif ! grep -q -E "^(PASS|FAIL) flat_timing$" "$out/$fill/flat.log"; then
-    echo "flat timing without fill did not finish, see $out/$fill/flat.log"
-    failed=1
-  fi
+  for corner in slow fast; do
+    cell=$(cell_corner $corner)
+    for mode in $modes; do
+      judge "$out/$fill/flat/${mode}_$cell.log" "$(judged_kind $fill $corner)" $mode $cell "flat $mode $corner $fill fill" \
+        || failed=1
+    done
+  done
 done
 
 if [ $failed -ne 0 ]; then

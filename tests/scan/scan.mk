@@ -8,11 +8,13 @@ SCAN_SHIFT = $(PROJECT_DIR)/tests/scan/run_scan_shift.py --build $(SCAN_BUILD) -
 RESET_X = $(PROJECT_DIR)/tests/reset/run_reset_x.py --build $(SCAN_BUILD)/reset
 
 # NETLISTS
-# The netlists follow the databases without rebuilding them: run lane-place and top-place first, or
-# lane-eco and top-eco with SCAN_STAGE = 7_eco for the routed netlists after the ECO stage (make signoff does).
+# The netlists follow the databases without rebuilding them: run lane-place and top-place first, or the later
+# stages with SCAN_STAGE = 7_eco for the routed netlists after the ECO stage, or 9_fill_eco after the fill ECO
+# (make signoff does).
 SCAN_STAGE ?= 3_place
-SCAN_LANE_PLACED = $(if $(filter 7_eco,$(SCAN_STAGE)),$(BUILD)/glm_lane/eco/7_eco.odb,$(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/$(SCAN_STAGE).odb)
-SCAN_TOP_PLACED = $(if $(filter 7_eco,$(SCAN_STAGE)),$(BUILD)/glm_top/eco/7_eco.odb,$(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/$(SCAN_STAGE).odb)
+SCAN_STAGE_DIR = $(if $(filter 7_eco,$(SCAN_STAGE)),eco/,$(if $(filter 9_fill_eco,$(SCAN_STAGE)),fill_eco/))
+SCAN_LANE_PLACED = $(if $(SCAN_STAGE_DIR),$(BUILD)/glm_lane/$(SCAN_STAGE_DIR)$(SCAN_STAGE).odb,$(BUILD)/glm_lane/orfs/results/ihp-sg13g2/glm_lane/base/$(SCAN_STAGE).odb)
+SCAN_TOP_PLACED = $(if $(SCAN_STAGE_DIR),$(BUILD)/glm_top/$(SCAN_STAGE_DIR)$(SCAN_STAGE).odb,$(BUILD)/glm_top/results/ihp-sg13g2/glm_top/base/$(SCAN_STAGE).odb)
 SCAN_LANE_NETLIST = $(SCAN_BUILD)/glm_lane_$(SCAN_STAGE).v
 SCAN_TOP_NETLIST = $(SCAN_BUILD)/glm_top_$(SCAN_STAGE).v
 SCAN_LANE_LOG = $(BUILD)/glm_lane/orfs/logs/ihp-sg13g2/glm_lane/base/3_1_place_gp_skip_io.log
