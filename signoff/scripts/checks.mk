@@ -19,7 +19,7 @@ SRAM_LIBS_SLOW = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C
 
 .PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest \
   check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance \
-  signoff-checks
+  launch-activity check-launch-power check-launch-power-selftest signoff-checks
 
 check-flat-timing:
 	SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
@@ -126,6 +126,62 @@ check-test-power:
 	  > $(CHECKS_BUILD)/test_power/workload.log 2>&1; tail -n 2 $(CHECKS_BUILD)/test_power/workload.log
 	grep -q "^PASS" $(CHECKS_BUILD)/test_power/memory_test.log
 	grep -q "^PASS" $(CHECKS_BUILD)/test_power/workload.log
+
+# POWER IN THE LAUNCH CYCLE
+# The at-speed test's busiest pattern by the generator's count, dumped by the pattern bench from its launch edge
+# to its capture edge. Each level's power in that window on its own final layout at the typical corner, beside
+# the workload's, then the summed IR drop and the current density of both levels at 1.25 times that power.
+LAUNCH_TRANSITION ?= $(BUILD)/scan_test/transition
+LAUNCH_COUNTS ?= $(LAUNCH_TRANSITION)/glm_top.transition.launch
+LAUNCH_NETLISTS ?= $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+LAUNCH_DUMP_BUILD ?= $(CHECKS_BUILD)/launch_dump
+LAUNCH_ACTIVITY ?= $(LAUNCH_DUMP_BUILD)/launch.vcd
+LAUNCH_TOP_SCOPE ?= scan_apply_tb/dut/dut
+LAUNCH_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
+LAUNCH_PATTERN ?=
+LANE_VIEW_LIB ?= $(BUILD)/glm_lane/abstract/glm_lane_typ.lib
+LAUNCH_POWER_OUT = $(CHECKS_BUILD)/launch_power
+LAUNCH_POWER_ARGS = SIGNOFF_TOP=$(SIGNOFF_TOP_DIR) SIGNOFF_LANE=$(SIGNOFF_LANE_DIR) LANE_SOURCES=$(LANE_SOURCES) \
+  LANE_VIEW_LIB=$(LANE_VIEW_LIB) TECH_LEF=$(IHP_PLATFORM)/lef/sg13g2_tech.lef MACRO_LEFS="$(SRAM_LEFS) $(LANE_VIEW_LEF)" \
+  POWER_CELL_LIB=$(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib OPENROAD=$(CHECKS_OPENROAD) \
+  POWER_SRAM_LIBS="$(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib" LAUNCH_THREADS=$(CHECKS_THREADS) \
+  LAUNCH_TOP_SCOPE=$(LAUNCH_TOP_SCOPE) LAUNCH_ACTIVITY=$(LAUNCH_ACTIVITY) LAUNCH_COUNTS=$(LAUNCH_COUNTS)
+launch_pattern = $(or $(LAUNCH_PATTERN),$$(python3 $(CHECKS)/launch_power.py pattern --index $(LAUNCH_COUNTS)))
+
+launch-activity:
+	rm -rf $(LAUNCH_DUMP_BUILD)
+	mkdir -p $(LAUNCH_DUMP_BUILD)
+	python3 $(CHECKS)/launch_power.py pattern $(LAUNCH_COUNTS)
+	pattern=$(launch_pattern) || { echo "$$pattern"; exit 1; }; $(PROJECT_DIR)/tests/scan_test/apply_patterns.py --top glm_top \
+	  $(addprefix --netlist ,$(LAUNCH_NETLISTS)) --chains $(LAUNCH_TRANSITION)/glm_top.transition.chains \
+	  --patterns $(LAUNCH_TRANSITION)/glm_top.transition.patterns --build $(LAUNCH_DUMP_BUILD) \
+	  --threads $(CHECKS_THREADS) --dump-launch $$pattern > $(LAUNCH_DUMP_BUILD)/dump.log 2>&1 \
+	  || { tail -n 20 $(LAUNCH_DUMP_BUILD)/dump.log; exit 1; }
+	dump=$$(sed -n 's/^.*dump: \(.*\.vcd\), pattern .*/\1/p' $(LAUNCH_DUMP_BUILD)/dump.log) && \
+	  test -s "$$dump" && cp "$$dump" $(LAUNCH_ACTIVITY)
+
+check-launch-power:
+	pattern=$(launch_pattern) || { echo "$$pattern"; exit 1; }; $(LAUNCH_POWER_ARGS) LAUNCH_OUT=$(LAUNCH_POWER_OUT) LAUNCH_PATTERN="$$pattern" \
+	  LAUNCH_LANES="$(LAUNCH_LANES)" $(CHECKS)/launch_power.sh
+
+# A lane scope missing from the dump must stop the check, and the check's own solver results taken to 5% past
+# the drop limit must fail it.
+LAUNCH_SELFTEST = $(CHECKS_BUILD)/launch_power_selftest
+check-launch-power-selftest:
+	ls $(LAUNCH_POWER_OUT)/ir_em.log $(LAUNCH_POWER_OUT)/summary.txt > /dev/null
+	rm -rf $(LAUNCH_SELFTEST)
+	mkdir -p $(LAUNCH_SELFTEST)
+	! $(LAUNCH_POWER_ARGS) LAUNCH_OUT=$(LAUNCH_SELFTEST)/missing LAUNCH_PATTERN=selftest \
+	  LAUNCH_LANES="$(wordlist 2,4,$(LAUNCH_LANES)) u_lane_missing" $(CHECKS)/launch_power.sh > $(LAUNCH_SELFTEST)/missing.log 2>&1
+	grep -q "the activity annotates too few pins" $(LAUNCH_SELFTEST)/missing/power/u_lane_missing.log
+	scale=$$(python3 $(CHECKS)/launch_power.py breaking-scale $(LAUNCH_POWER_OUT)/ir_em.log --over 1.05) && \
+	  ! python3 $(CHECKS)/ir_em.py --top $(SIGNOFF_TOP_DIR) --lane $(SIGNOFF_LANE_DIR) --top-ir $(LAUNCH_POWER_OUT)/ir/top \
+	  --lane-ir $(LAUNCH_POWER_OUT)/ir/lane --load "the launch cycle" --scale $$scale --out $(LAUNCH_SELFTEST)/maps \
+	  --tech-lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(SRAM_LEFS) $(LANE_VIEW_LEF)) \
+	  > $(LAUNCH_SELFTEST)/scaled.log
+	grep -q "^  over: .*summed drop" $(LAUNCH_SELFTEST)/scaled.log
+	grep -q "^FAIL ir_em" $(LAUNCH_SELFTEST)/scaled.log
 
 # The top's layout holds the lanes as blocks, so their view gives the shapes of its supply pins there.
 check-ir-em:

@@ -578,11 +578,10 @@ class Canvas:
 
 # CHECK
 
-def level_files(folder):
-    ir = os.path.join(folder, "ir")
+def level_files(ir):
     voltage = sorted(glob.glob(os.path.join(ir, "*.voltage.csv")))
     if not voltage:
-        raise InputError(f"no ir/*.voltage.csv under {folder}")
+        raise InputError(f"no *.voltage.csv in {ir}")
     rails = {}
     for path in voltage:
         net = os.path.basename(path)[:-len(".voltage.csv")]
@@ -601,6 +600,9 @@ def main():
     parser.add_argument("--lef", action="append", default=None, help="macro LEF with supply pins (repeatable)")
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
+    parser.add_argument("--top-ir", help="folder of the top's solver results, ir/ of --top by default")
+    parser.add_argument("--lane-ir", help="folder of the lane's solver results, ir/ of --lane by default")
+    parser.add_argument("--load", default="the workload", help="name of the power that the solver results are at")
     parser.add_argument("--drop-pct", type=float, default=2.0, help="limit on the summed drop at the scaled power")
     parser.add_argument("--em-fraction", type=float, default=0.7, help="share of the LEF DC limit allowed")
     parser.add_argument("--out", default="build/checks/ir_em")
@@ -617,7 +619,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     levels = {"top": args.top, "lane": args.lane}
-    rails = {level: level_files(folder) for level, folder in levels.items()}
+    results = {"top": args.top_ir or os.path.join(args.top, "ir"), "lane": args.lane_ir or os.path.join(args.lane, "ir")}
+    rails = {level: level_files(folder) for level, folder in results.items()}
     if set(rails["top"]) != set(rails["lane"]):
         raise InputError(f"rails differ between the levels: top {sorted(rails['top'])}, lane {sorted(rails['lane'])}")
 
@@ -626,7 +629,7 @@ def main():
     limit_mv = args.drop_pct / 100 * args.supply * 1e3
 
     # IR DROP
-    print(f"IR drop at {args.scale:g} x the workload, limit {args.drop_pct:g}% of {args.supply:g} V = {limit_mv:.1f} mV per rail")
+    print(f"IR drop at {args.scale:g} x {args.load}, limit {args.drop_pct:g}% of {args.supply:g} V = {limit_mv:.1f} mV per rail")
     layouts = {}
     for level, folder in levels.items():
         layouts[level] = Layout(os.path.join(folder, "layout", "final.def"), tech)
@@ -636,7 +639,7 @@ def main():
             power, (drop, x, y, instance), drops = rail_drop(rails[level][net][0], args.supply)
             worst[level] = drop
             kind = "power" if power else "ground"
-            print(f"  {net} ({kind}) {level}: {drop * 1e3:.2f} mV at the workload, at {instance} ({x:g}, {y:g})")
+            print(f"  {net} ({kind}) {level}: {drop * 1e3:.2f} mV at {args.load}, at {instance} ({x:g}, {y:g})")
             canvas = Canvas(layouts[level].die)
             for value, px, py, _ in drops:
                 canvas.put(px, py, value * args.scale * 1e3 / limit_mv)
@@ -653,7 +656,7 @@ def main():
             failed.append(f"{net}: summed drop {total:.2f} mV over {limit_mv:.1f} mV")
 
     # CURRENT DENSITY
-    print(f"Current density at {args.scale:g} x the workload, limit {100 * args.em_fraction:g}% of DCCURRENTDENSITY")
+    print(f"Current density at {args.scale:g} x {args.load}, limit {100 * args.em_fraction:g}% of DCCURRENTDENSITY")
     for level in levels:
         for net in sorted(rails[level]):
             loads, skipped = segment_loads(rails[level][net][1], layouts[level], net, tech, args.scale, args.em_fraction)
