@@ -199,4 +199,14 @@ signoff: lane-final lane-eco lane-fill lane-fill-eco lane-refill lane-abstract t
   top-refill lane-sources-check
 	signoff run signoff/glm_lane.toml --out build/signoff/glm_lane
 	signoff run signoff/glm_top.toml --out build/signoff/glm_top
-	$(MAKE) signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final scan-test views SCAN_STAGE=9_fill_eco
+	$(MAKE) scan-netlist-lane scan-netlist-top SCAN_STAGE=9_fill_eco
+	$(MAKE) -j2 signoff-own-checks signoff-test-checks SCAN_STAGE=9_fill_eco
+	$(MAKE) views SCAN_STAGE=9_fill_eco
+
+# The two groups share nothing but the scan netlists, which are written first, so they run side by side. Each runs
+# its own targets one at a time.
+.PHONY: signoff-own-checks signoff-test-checks
+signoff-own-checks:
+	$(MAKE) -j1 signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final
+signoff-test-checks:
+	$(MAKE) -j1 scan-test transition-test launch-activity check-launch-power check-launch-power-selftest

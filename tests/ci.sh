@@ -77,8 +77,9 @@ step scan_selftest make scan-selftest
 step reset_x make reset-x
 step reset_x_selftest make reset-x-selftest
 
-# SCAN TEST GENERATION: CELL MODELS, THE SMALL CIRCUIT AND A PLANTED FAULT
+# SCAN TEST GENERATION: CELL MODELS, THE SMALL CIRCUIT AND PLANTED FAULTS, STUCK-AT AND TRANSITION
 step scan_test_selftest make scan-test-selftest
+step transition_test_selftest make transition-test-selftest
 step memory_fold make memory-fold
 step memory_fold_selftest make memory-fold-selftest
 

@@ -4,7 +4,7 @@ from . import sat
 
 CLASSES = ('DT', 'UD', 'AU', 'ND')
 CAUSES = ('reset network', 'memory inputs', 'output ports', 'test mode and clock gates', 'memory outputs',
-          'held ports', 'other')
+          'held ports', 'other', 'clock network')
 SHIFT_NS = 40.0
 
 

@@ -13,7 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 sys.dont_write_bytecode = True
-from dft.atpg import cellcheck, chains, faultsim, liberty, model, netlist, report, sat  # noqa: E402
+from dft.atpg import cellcheck, chains, faultsim, liberty, model, netlist, report, sat, transition  # noqa: E402
 from kyupy import logic  # noqa: E402
 
 FLOW_HOME = pathlib.Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow'))
@@ -414,7 +414,9 @@ def write_detections(path, faults, generator, inputs):
 
 # MAIN
 def main():
-    parser = argparse.ArgumentParser(description='Stuck-at test generation on a full-scan netlist.')
+    parser = argparse.ArgumentParser(description='Stuck-at or transition test generation on a full-scan netlist.')
+    parser.add_argument('--model', choices=('stuck-at', 'transition'), default='stuck-at',
+                        help='transition: launch on capture, two time frames')
     parser.add_argument('--config', required=True)
     parser.add_argument('--netlist', action='append', help='netlists, top first; overrides the configuration')
     parser.add_argument('--liberty', default=str(LIBERTY))
@@ -423,6 +425,8 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--random-batches', type=int, default=24)
     parser.add_argument('--budget', type=int, default=20000, help='SAT conflicts for each proof')
+    parser.add_argument('--round-size', type=int, default=1024, help='faults for each SAT round of the transition model')
+    parser.add_argument('--retry-budget', type=int, help='transition model: SAT conflicts for a second try of every ND fault')
     parser.add_argument('--exhaustive', action='store_true', help='every load, capture and shift, and no generation')
     parser.add_argument('--detections', help='write every detecting pattern of every fault')
     parser.add_argument('--target', type=float, help='least test coverage in percent, uncollapsed')
@@ -455,6 +459,16 @@ def main():
 
     chain_list = chains.trace(constrained, config['scan_in'], config['scan_out'])
     log(f'chains: {len(chain_list)}, lengths {",".join(str(len(entry[3])) for entry in chain_list)}')
+
+    if args.model == 'transition':
+        inputs = Inputs(constrained, config)
+        inputs.scan_enable_name = config['scan_enable']
+        simulator = faultsim.FaultSimulator(constrained.circuit, sims=SIMS)
+        warm = np.zeros((len(inputs.flop_positions), 1), dtype=np.uint8)
+        simulator.load(inputs.assignment(warm, [0]))
+        simulator.run(np.array(sorted(constrained.pin_line.values())[:2]), np.zeros(2, dtype=np.int64))
+        sys.exit(transition.run(args, top, out, flat, constrained, free, inputs, simulator, chain_list, pulses,
+                                sat.Graph(constrained.circuit), sat.Graph(free.circuit)))
 
     faults = Faults(constrained, flat)
     structural = faults.structural_undetectable(constrained)

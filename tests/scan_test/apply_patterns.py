@@ -95,7 +95,7 @@ def read_patterns(path, chains):
         kind = words[0]
         if kind == 'hold' and len(words) == 3:
             holds.append((words[1], words[2]))
-        elif kind == 'pattern' and len(words) == 3 and words[2] in ('capture', 'shift'):
+        elif kind == 'pattern' and len(words) == 3 and words[2] in ('capture', 'shift', 'launch'):
             current = {'index': int(words[1]), 'type': words[2], 'load': {}, 'unload': {}}
             patterns.append(current)
         elif kind in ('load', 'unload') and len(words) == 3 and current is not None:
@@ -120,6 +120,37 @@ def read_patterns(path, chains):
     if not patterns:
         raise SetupError(f'{path}: no patterns')
     return holds, patterns
+
+
+def check_masks(path, patterns):
+    """The masks file must list exactly the unknown unload bits of the pattern file."""
+    listed = set()
+    for number, words in content_lines(path):
+        if words[0] != 'mask' or len(words) != 4:
+            raise SetupError(f'{path}:{number}: not a mask line')
+        try:
+            listed.update((int(words[1]), int(words[2]), int(position)) for position in words[3].split(','))
+        except ValueError:
+            raise SetupError(f'{path}:{number}: cannot read "{" ".join(words)[:60]}"')
+    unknown = {(pattern['index'], chain, position) for pattern in patterns
+               for chain, bits in pattern['unload'].items() for position, bit in enumerate(bits) if bit == 'X'}
+    if listed != unknown:
+        raise SetupError(f'{path}: {len(listed - unknown)} masked bits are known in the patterns, '
+                         f'{len(unknown - listed)} unknown bits are not masked')
+    return len(listed)
+
+
+def read_back(options):
+    chains = read_chains(options.chains)
+    holds, patterns = read_patterns(options.patterns, chains)
+    masked = check_masks(options.masks, patterns) if options.masks else None
+    modules = netlist.read(options.netlist)
+    if options.top not in modules:
+        raise SetupError(f'{options.top} is not in the netlists')
+    check_trace(modules, options.top, chains)
+    kinds = sorted({pattern['type'] for pattern in patterns})
+    log(f'read back: {len(chains)} chains traced in the netlists, {len(patterns)} patterns ({", ".join(kinds)}), '
+        f'{len(holds)} held ports' + ('' if masked is None else f', {masked} masked bits as in the masks file'))
 
 
 def select(patterns, spec):
@@ -296,9 +327,10 @@ def pin_directions(paths):
 def plant_fault(texts, modules, top, fault, directions):
     """Edit copies of the netlist texts. texts maps path to text; returns the changed paths."""
     words = fault.split()
-    if len(words) != 2 or words[1] not in ('SA0', 'SA1'):
-        raise SetupError(f'--fault "{fault}": expected "PIN SA0" or "PIN SA1"')
+    if len(words) != 2 or words[1] not in ('SA0', 'SA1', 'STR', 'STF'):
+        raise SetupError(f'--fault "{fault}": expected "PIN SA0", "PIN SA1", "PIN STR" or "PIN STF"')
     path_text, value = words[0], "1'b1" if words[1] == 'SA1' else "1'b0"
+    late = words[1] if words[1] in ('STR', 'STF') else None
     if '/' not in path_text:
         raise SetupError(f'--fault "{fault}": the pin needs a cell')
 
@@ -359,7 +391,7 @@ def plant_fault(texts, modules, top, fault, directions):
     notes = []
 
     def tie(text, begin, end):
-        master, _, open_paren = find_instance(text, begin, end, cell)
+        master, instance_start, open_paren = find_instance(text, begin, end, cell)
         direction = directions.get(master, {}).get(pin)
         if direction is None:
             raise SetupError(f'{cell} ({master}) has no pin {pin} in the cell models')
@@ -370,6 +402,10 @@ def plant_fault(texts, modules, top, fault, directions):
         expression = text[start:stop].strip()
         if expression.startswith('{'):
             raise SetupError(f'{cell}/{pin} is a bus pin')
+        if late:
+            if direction != 'input' or not expression:
+                raise SetupError(f'{cell}/{pin}: a transition fault is planted on a connected input pin')
+            return plant_late(text, instance_start, start, stop, expression, late, notes, f'{cell}/{pin} ({master} input)')
         if direction == 'input':
             notes.append(f'{cell}/{pin} ({master} input, net {expression or "open"}) tied to {value}')
             return text[:start] + value + text[stop:]
@@ -386,6 +422,20 @@ def plant_fault(texts, modules, top, fault, directions):
     for note in notes:
         log(f'fault: {note}')
     return changed | ({FAULT_MODULES} if extra else set())
+
+
+# A late transition: the pin sees its net combined with the net's value at the previous tester cycle, sampled by
+# the bench's free-running clock, so a rise (STR) or a fall (STF) arrives one cycle late.
+def plant_late(text, instance_start, start, stop, expression, late, notes, where):
+    operator = '&' if late == 'STR' else '|'
+    source = expression + ' '
+    lines = ['  wire planted_late_pin;', '  reg planted_late_previous;',
+             f'  always @(posedge scan_apply_tb.clk_free) planted_late_previous <= {source};',
+             f'  assign planted_late_pin = {source}{operator} planted_late_previous;', '']
+    notes.append(f'{where}, net {expression}, sees the net {"AND" if late == "STR" else "OR"} its value one cycle before')
+    line_start = text.rfind('\n', 0, instance_start) + 1
+    text = text[:start] + 'planted_late_pin' + text[stop:]
+    return text[:line_start] + '\n'.join(lines) + text[line_start:]
 
 
 # WRAPPER
@@ -472,12 +522,17 @@ def write_wrapper(module, chains, holds, clock, scan_enable):
 
 
 # STEPS
-# Each step is one hex word {scan_en, scan_in, expected scan_out, care}, chain 0 in the lowest bit of each field.
+# Each step is one hex word {pulses, scan_en, scan_in, expected scan_out, care}, chain 0 in the lowest bit of each
+# field. The pulse code is 1 for one clock pulse, 0 for none and 2 for a launch and a capture pulse.
 # Position p of a chain of n cells is loaded at step L-1-p of a window of L steps, and unloaded at step n-1-p.
+# A launch pattern ends its load with a settle step without pulse and a step with both fast pulses.
 def write_steps(path, chains, patterns, warm_up):
     width = max(chain['length'] for chain in chains)
-    digits = (3 * len(chains) + 1 + 3) // 4
-    idle = f'{1 << 3 * len(chains):0{digits}x}\n'
+    digits = (3 * len(chains) + 3 + 3) // 4
+
+    def word(pulses, scan_en):
+        return f'{(pulses << 3 * len(chains) + 1 | scan_en << 3 * len(chains)):0{digits}x}\n'
+
     flips = {}
     for chain in chains:
         reversed_inversions = ''.join(str(bit) for bit in reversed(chain['inversions']))
@@ -485,10 +540,11 @@ def write_steps(path, chains, patterns, warm_up):
                                  int(reversed_inversions, 2) ^ (((1 << chain['length']) - 1) * chain['invert']))
 
     starts = []
+    launches = []
     with open(path, 'w') as handle:
-        handle.write('// Generated by tests/scan_test/apply_patterns.py: one word per clock cycle, '
-                     '{scan_en, scan_in, expected scan_out, care}\n')
-        handle.write(idle * warm_up)
+        handle.write('// Generated by tests/scan_test/apply_patterns.py: one word per tester cycle, '
+                     '{pulses, scan_en, scan_in, expected scan_out, care}\n')
+        handle.write(word(1, 1) * warm_up)
         step = warm_up
         previous = None
         for pattern in patterns + [None]:
@@ -512,15 +568,18 @@ def write_steps(path, chains, patterns, warm_up):
                     columns_expected.append(f'{expected & int(care, 2):0{length}b}' + '0' * (width - length))
                     columns_care.append(care + '0' * (width - length))
             rows = zip(zip(*columns_in), zip(*columns_expected), zip(*columns_care))
-            handle.write(''.join(f'{int("1" + "".join(row_in) + "".join(row_expected) + "".join(row_care), 2):0{digits}x}\n'
+            handle.write(''.join(f'{int("011" + "".join(row_in) + "".join(row_expected) + "".join(row_care), 2):0{digits}x}\n'
                                  for row_in, row_expected, row_care in rows))
             step += width
-            if pattern is not None:
-                capture = 1 if pattern['type'] == 'shift' else 0
-                handle.write(f'{capture << 3 * len(chains):0{digits}x}\n')
+            if pattern is not None and pattern['type'] == 'launch':
+                handle.write(word(0, 0) + word(2, 0))
+                launches.append(step + 1)
+                step += 2
+            elif pattern is not None:
+                handle.write(word(1, 1 if pattern['type'] == 'shift' else 0))
                 step += 1
             previous = pattern
-    return step, starts, width
+    return step, starts, width, launches
 
 
 # BUILD
@@ -549,7 +608,10 @@ def build(options, modules, chains, holds):
     for path in sorted(texts, key=str):
         digest.update(texts[path].encode())
     digest.update(wrapper.encode())
-    variant = root / f'{options.top}_{"fault" if options.fault else "clean"}_{digest.hexdigest()[:12]}'
+    trace = options.dump_launch is not None
+    digest.update(b'trace underscore' if trace else b'')
+    kind = ('fault' if options.fault else 'clean') + ('_trace' if trace else '')
+    variant = root / f'{options.top}_{kind}_{digest.hexdigest()[:12]}'
     binary = variant / 'obj' / 'scan_apply_tb'
     if (variant / 'built').exists() and binary.exists():
         log(f'build: reusing {variant}')
@@ -573,14 +635,16 @@ def build(options, modules, chains, holds):
     if options.fault:
         (variant / 'fault.txt').write_text(options.fault + '\n')
 
+    # The traced model runs one pattern, so its C++ is compiled without optimization: at -O1 the build took
+    # 38 minutes, at -O0 about 4.
     command = [
         'verilator', '--binary', '--timing', '-j', str(options.threads), '--build-jobs', str(options.threads),
         '--top-module', 'scan_apply_tb', f'-GCHAINS={len(chains)}', f'-GHOLDS={max(len(held), 1)}',
         '+define+FUNCTIONAL', '--x-initial', 'unique', '--x-assign', 'unique', '-O1',
         '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-TIMESCALEMOD', '-Wno-MULTIDRIVEN',
-        '--timescale', '1ns/1ps', '-CFLAGS', '-O1',
+        '--timescale', '1ns/1ps', '-CFLAGS', '-O0' if trace else '-O1',
         '--Mdir', str(variant / 'obj'), '-o', 'scan_apply_tb',
-    ] + [str(path) for path in models + sources + [variant / 'apply_dut.sv', BENCH]]
+    ] + (['--trace', '--trace-underscore'] if trace else []) + [str(path) for path in models + sources + [variant / 'apply_dut.sv', BENCH]]
     (variant / 'build.cmd').write_text(' '.join(command) + '\n')
     started = time.time()
     with open(variant / 'build.log', 'w') as handle:
@@ -595,18 +659,24 @@ def build(options, modules, chains, holds):
 
 
 # RUN
-def simulate(binary, run_dir, chains, patterns, held, seed):
+def simulate(binary, run_dir, chains, patterns, held, seed, dump=None):
     run_dir.mkdir(parents=True, exist_ok=True)
     started = time.time()
     (run_dir / 'holds.hex').write_text(
         f'// Generated by tests/scan_test/apply_patterns.py: held input bits, bit 0 on the right.\n'
         f'{int("".join(str(bit) for bit in reversed(held)) or "0", 2):x}\n')
-    total, starts, width = write_steps(run_dir / 'steps.hex', chains, patterns, WARM_UP)
+    total, starts, width, launches = write_steps(run_dir / 'steps.hex', chains, patterns, WARM_UP)
     prepared = time.time() - started
+    if dump is not None:
+        if len(patterns) != 1 or not launches:
+            raise SetupError('--dump-launch needs exactly one launch pattern')
+        plusargs_dump = [f'+dump_step={launches[0]}', f'+dump_file={dump}']
+    else:
+        plusargs_dump = []
 
     started = time.time()
     plusargs = [f'+steps={run_dir / "steps.hex"}', f'+holds={run_dir / "holds.hex"}',
-                '+verilator+rand+reset+2', f'+verilator+seed+{seed}']
+                '+verilator+rand+reset+2', f'+verilator+seed+{seed}'] + plusargs_dump
     timeout = 300 + total // 200
     try:
         with open(run_dir / 'run.log', 'w') as handle:
@@ -616,6 +686,14 @@ def simulate(binary, run_dir, chains, patterns, held, seed):
         raise SetupError(f'simulation timed out after {timeout} s')
     ran = time.time() - started
     lines = (run_dir / 'run.log').read_text().splitlines()
+    if dump is not None:
+        done = [line for line in lines if line.startswith('BENCH DUMPED ')]
+        if result.returncode or not done or int(done[0].split()[2]) != launches[0] or not pathlib.Path(dump).is_file():
+            log('\n'.join(lines[-20:]))
+            raise SetupError(f'the window of step {launches[0]} was not dumped, see {run_dir / "run.log"}')
+        dropped = drop_real_variables(pathlib.Path(dump))
+        log(f'dump: {dropped} real variables of the cell and memory models left out')
+        return [], prepared, time.time() - started, launches[0]
     done = [line for line in lines if line.startswith('BENCH STEPS ')]
     if result.returncode or not done or int(done[0].split()[2]) != total:
         log('\n'.join(lines[-20:]))
@@ -640,6 +718,22 @@ def simulate(binary, run_dir, chains, patterns, held, seed):
             mismatches.append((pattern['index'], chain['index'], position, chain['cells'][position],
                                ((expected >> slot) & 1) ^ parity, ((got >> slot) & 1) ^ parity))
     return mismatches, prepared, ran, total
+
+
+def drop_real_variables(path):
+    """OpenROAD's read_vcd stops at real values, which only the timing parameters of the memory models carry."""
+    codes = set()
+    kept = path.with_suffix('.tmp')
+    with open(path) as source, open(kept, 'w') as target:
+        for line in source:
+            if line.lstrip().startswith('$var real'):
+                codes.add(line.split()[3])
+                continue
+            if line.startswith('r') and line.split()[-1] in codes:
+                continue
+            target.write(line)
+    kept.replace(path)
+    return len(codes)
 
 
 def verdict(expect, applied, mismatches):
@@ -671,7 +765,7 @@ def run(options, label='run', patterns_path=None, chains_path=None, expect='pass
     patterns_path = patterns_path or options.patterns
     chains = read_chains(chains_path)
     holds, patterns = read_patterns(patterns_path, chains)
-    applied = select(patterns, options.select)
+    applied = select(patterns, options.select if options.dump_launch is None else str(options.dump_launch))
     if expect != 'pass' and int(expect.split(':')[1]) not in [pattern['index'] for pattern in applied]:
         raise SetupError(f'--expect {expect}: that pattern is not among the applied ones')
 
@@ -685,6 +779,13 @@ def run(options, label='run', patterns_path=None, chains_path=None, expect='pass
     variant, binary, held, built = build(options, modules, chains, holds)
     inputs = f'{pathlib.Path(chains_path).resolve()} {pathlib.Path(patterns_path).resolve()} {options.select} {options.seed}'
     run_dir = variant / f'{label}_{pathlib.Path(patterns_path).stem}_{hashlib.sha1(inputs.encode()).hexdigest()[:8]}'
+    if options.dump_launch is not None:
+        dump = run_dir / f'launch_{options.dump_launch}.vcd'
+        unused, prepared, ran, step = simulate(binary, run_dir, chains, applied, held, options.seed, dump=dump)
+        log(f'dump: {dump}, pattern {options.dump_launch} from the launch edge to the capture edge (step {step}), '
+            f'top scope scan_apply_tb.dut.dut')
+        log(f'times: trace {traced:.1f} s, build {built:.0f} s, simulation {ran:.1f} s')
+        return [], [pattern['index'] for pattern in applied], chains, patterns
     mismatches, prepared, ran, total = simulate(binary, run_dir, chains, applied, held, options.seed)
     report(run_dir, mismatches, [pattern['index'] for pattern in applied])
     log(f'times: trace {traced:.1f} s, build {built:.0f} s, steps {prepared:.1f} s, '
@@ -771,18 +872,27 @@ def main():
     parser.add_argument('--build', default=str(ROOT / 'build' / 'scan_test' / 'apply'))
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--select', default='all', help='all, or terms such as first:64,random:64:1')
-    parser.add_argument('--fault', help='"PIN SA0" or "PIN SA1", e.g. "u_lane2/_12345_/A SA0"')
+    parser.add_argument('--fault', help='"PIN SA0", "PIN SA1", "PIN STR" or "PIN STF", e.g. "u_lane2/_12345_/A SA0"')
     parser.add_argument('--expect', default='pass', help='pass or fail-at:K')
     parser.add_argument('--extra-model', action='append', default=[], help='model of a black box')
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--seed', type=int, default=7, help='seed of the random start state')
+    parser.add_argument('--dump-launch', type=int, metavar='K',
+                        help='apply only launch pattern K and dump a VCD of its launch-to-capture window')
+    parser.add_argument('--masks', help='masks file that --read-only compares with the unknown unload bits')
+    parser.add_argument('--read-only', action='store_true',
+                        help='read the chain and pattern files and trace the chains, without simulation')
     parser.add_argument('--selftest', action='store_true')
     options = parser.parse_args()
 
     if not re.fullmatch(r'pass|fail-at:\d+', options.expect):
         parser.error('--expect takes pass or fail-at:K')
     try:
+        if options.read_only:
+            read_back(options)
+            log('verdict: PASS (read back)')
+            return 0
         if options.selftest:
             passed = selftest(options)
             log(f'selftest: {"PASS" if passed else "FAIL"}')

@@ -6,9 +6,11 @@ module scan_apply_tb #(
   parameter int HOLDS  = 1
 );
 
-  localparam int WIDTH = 3 * CHAINS + 1;  // scan_en, scan_in, expected, care
+  localparam int WIDTH = 3 * CHAINS + 3;  // pulses, scan_en, scan_in, expected, care
 
   logic              clk = 1'b0;
+  logic              clk_free = 1'b0;  // pulses in every tester cycle, read by planted transition faults
+  logic              window = 1'b0;    // high from the launch edge to the capture edge of the dumped pattern
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
@@ -22,14 +24,6 @@ module scan_apply_tb #(
     .scan_out (scan_out),
     .held     (held)
   );
-
-  // CLOCK
-  initial begin
-    forever begin
-      #20;
-      clk = ~clk;
-    end
-  end
 
   // HELD PORTS
   logic [HOLDS-1:0] hold_memory [1];
@@ -45,13 +39,17 @@ module scan_apply_tb #(
   end
 
   // STEPS
-  // Every step reads scan_out at the falling edge, then drives scan_en and scan_in for the next rising edge.
+  // Every step is one 40 ns tester cycle. It compares scan_out, drives scan_en and scan_in, and then gives
+  // no pulse, one pulse, or a launch and a capture pulse 8.333 ns apart.
   string step_file;
+  string dump_file;
+  int dump_step;
   string header;
   int step_handle;
   int step;
   int status;
   logic [WIDTH-1:0] word;
+  logic [1:0]        pulses;
   logic              next_scan_en;
   logic [CHAINS-1:0] next_scan_in;
   logic [CHAINS-1:0] expected;
@@ -70,6 +68,13 @@ module scan_apply_tb #(
 
     // The first line names the generator.
     status = $fgets(header, step_handle);
+    if (!$value$plusargs("dump_step=%d", dump_step)) begin
+      dump_step = -1;
+    end
+    if (dump_step >= 0 && !$value$plusargs("dump_file=%s", dump_file)) begin
+      $display("BENCH FAIL: +dump_step without +dump_file");
+      $finish;
+    end
 
     step = 0;
     forever begin
@@ -77,18 +82,66 @@ module scan_apply_tb #(
       if (status != 1) begin
         break;
       end
-      {next_scan_en, next_scan_in, expected, care} = word;
-      @(negedge clk);
+      {pulses, next_scan_en, next_scan_in, expected, care} = word;
+      #10;
       if (((scan_out ^ expected) & care) != '0) begin
         $display("MISMATCH %0d %h %h %h", step, scan_out, expected, care);
       end
       scan_en = next_scan_en;
       scan_in = next_scan_in;
+      if (pulses == 2'd2 && step == dump_step) begin
+        #9.999;
+        $dumpfile(dump_file);
+        $dumpvars(0, scan_apply_tb);
+        #0.001;
+        window = 1'b1;
+      end else begin
+        #10;
+      end
+      case (pulses)
+        2'd0: begin
+          clk_free = 1'b1;
+          #20;
+          clk_free = 1'b0;
+        end
+        2'd1: begin
+          clk = 1'b1;
+          clk_free = 1'b1;
+          #20;
+          clk = 1'b0;
+          clk_free = 1'b0;
+        end
+        2'd2: begin
+          clk = 1'b1;
+          clk_free = 1'b1;
+          #4.167;
+          clk = 1'b0;
+          clk_free = 1'b0;
+          #4.166;
+          if (step == dump_step) begin
+            window = 1'b0;
+            #0;
+            $dumpflush;
+            $display("BENCH DUMPED %0d", step);
+            $finish;
+          end
+          clk = 1'b1;
+          clk_free = 1'b1;
+          #4.167;
+          clk = 1'b0;
+          clk_free = 1'b0;
+          #7.5;
+        end
+        default: begin
+          $display("BENCH FAIL: pulse code %0d at step %0d", pulses, step);
+          $finish;
+        end
+      endcase
       step++;
     end
     $fclose(step_handle);
 
-    @(negedge clk);
+    #10;
     $display("BENCH STEPS %0d", step);
     $finish;
   end

@@ -11,6 +11,8 @@ ROOT = HERE.parents[2]
 CONFIG = HERE / "small.toml"
 TOP = "atpg_small"
 TIMEOUT = 300
+KINDS = {"stuck-at": ("SA0", "SA1"), "transition": ("STR", "STF")}
+model = "stuck-at"
 
 
 class CheckError(Exception):
@@ -20,7 +22,7 @@ class CheckError(Exception):
 # READING
 
 def read_fault_lines(path, columns):
-    """Fields after <pin> <SA0|SA1> for each fault, with every malformed or repeated line."""
+    """Fields after <pin> <SA0|SA1> (or <STR|STF>) for each fault, with every malformed or repeated line."""
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"{path} not found")
@@ -30,7 +32,7 @@ def read_fault_lines(path, columns):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split()
-        if len(fields) < columns or fields[1] not in ("SA0", "SA1"):
+        if len(fields) < columns or fields[1] not in KINDS[model]:
             problems.append(f"{path.name}:{number}: malformed line: {line.strip()}")
             continue
         key = (fields[0], fields[1])
@@ -98,7 +100,7 @@ def compare(reference_detections, reference_classes, detections, faults):
         else:
             reference = expected_classes[key][0]
             generated = found_classes[key][0]
-            if generated == "ND":
+            if generated == "ND" and reference != "ND":
                 not_decided += 1
             if generated == reference:
                 continue
@@ -134,8 +136,10 @@ def run(command, log):
 
 
 def run_reference(out):
-    run([sys.executable, HERE / "exhaustive.py", "--config", CONFIG, "--out", out], out / "exhaustive.log")
-    return out / f"{TOP}.detections", out / f"{TOP}.classes"
+    run([sys.executable, HERE / "exhaustive.py", "--config", CONFIG, "--out", out, "--model", model],
+        out / "exhaustive.log")
+    stem = TOP if model == "stuck-at" else f"{TOP}.transition"
+    return out / f"{stem}.detections", out / f"{stem}.classes"
 
 
 def run_generator(python, out):
@@ -148,10 +152,11 @@ def run_generator(python, out):
     for folder in (exhaustive, normal):
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
-    run([python, generator, "--config", config, "--out", exhaustive, "--threads", 2, "--exhaustive",
-         "--detections", exhaustive / "detections.txt"], out / "generator_exhaustive.log")
-    run([python, generator, "--config", config, "--out", normal, "--threads", 2], out / "generator_normal.log")
-    return exhaustive / "detections.txt", normal / f"{TOP}.faults"
+    run([python, generator, "--model", model, "--config", config, "--out", exhaustive, "--threads", 2,
+         "--exhaustive", "--detections", exhaustive / "detections.txt"], out / "generator_exhaustive.log")
+    run([python, generator, "--model", model, "--config", config, "--out", normal, "--threads", 2],
+        out / "generator_normal.log")
+    return exhaustive / "detections.txt", normal / (f"{TOP}.faults" if model == "stuck-at" else f"{TOP}.transition.faults")
 
 
 # SELF-TEST
@@ -233,13 +238,16 @@ def selftest(out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the stuck-at generator with the exhaustive reference.")
+    global model
+    parser = argparse.ArgumentParser(description="Compare the test generator with the exhaustive reference.")
+    parser.add_argument("--model", choices=sorted(KINDS), default="stuck-at")
     parser.add_argument("--python", default=ROOT / "build/venv/bin/python", type=Path)
     parser.add_argument("--out", default=ROOT / "build/atpg_small", type=Path)
     parser.add_argument("--detections", type=Path, help="compare this detections file instead of running the generator")
     parser.add_argument("--faults", type=Path, help="faults file that goes with --detections")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
+    model = args.model
     out = args.out.resolve()
 
     if args.selftest:
