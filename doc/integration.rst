@@ -146,7 +146,7 @@ Test
 ----
 
 The block carries a stuck-at test for its full scan, generated on the routed
-netlists after the ECO stage by ``make scan-test`` and handed off by ``make
+netlists after the fill ECO stage by ``make scan-test`` and handed off by ``make
 views`` under ``build/views/glm_top/test/``. Each pattern loads every chain,
 gives one capture pulse and unloads while the next pattern loads. The chip
 drives the block's ports as below for the whole test.
@@ -210,21 +210,24 @@ controllers add about 9,600 faults a lane, so the pattern count rose from
 balanced chains a routed top built on the lanes of release 1.1 took 2,186
 patterns and 59.2 ms.
 
-.. list-table:: Stuck-at test of release 1.2, from ``make scan-test`` on its routed netlists (``runs/scan_test.rst``)
+.. list-table:: Stuck-at and at-speed tests of release 1.4, from ``make scan-test`` and ``make transition-test`` in its release run (``runs/release_1_4.rst``)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - faults
-     - 535,014 uncollapsed, 382,710 collapsed
-   * - test coverage
-     - 96.02% uncollapsed, 97.05% collapsed (target 95%)
-   * - fault coverage
-     - 92.18% uncollapsed, 91.71% collapsed
+     - Stuck-at
+     - At-speed (launch on capture)
+   * - faults, uncollapsed
+     - 538,514
+     - 538,514 (slow to rise and slow to fall)
+   * - test coverage, uncollapsed
+     - 96.18% (target 95%)
+     - 66.10% (target 85%, not met, ``runs/atspeed_test.rst``)
    * - patterns
-     - 3,658 (3,636 capture, 22 shift)
-   * - tester time at 25 MHz
-     - 2,619,845 cycles, 104.8 ms, with the two release pulses
+     - 3,753
+     - 4,775
+   * - tester time at 25 MHz, with the two release pulses
+     - 2,687,865 cycles, 107.5 ms
+     - 3,424,392 cycles, 137.0 ms
 
 The test does not cover:
 
@@ -236,8 +239,8 @@ The test does not cover:
   and of the port B capture registers, the
   test-mode and clock-gate enables, logic behind held inputs, and logic that
   reaches only the data outputs. The report groups them by cause.
-- Transition-delay faults, bridging faults and the data outputs. The capture
-  runs at 25 MHz, not at speed.
+- Bridging faults and the data outputs. Transition-delay faults are the
+  at-speed test's (below).
 
 At-speed test
 ~~~~~~~~~~~~~
@@ -456,9 +459,13 @@ Fill
 
 The block is delivered filled, and the kit's density rules are met on its
 whole die, lanes and SRAMs included. Each level has a fill stage after its
-ECO stage (``make lane-fill``, ``make top-fill``, both in ``make signoff``),
-which any later ECO must run again. The stage changes no connection, and the
-netlist it writes must equal the ECO stage's.
+ECO stage (``make lane-fill``, ``make top-fill``). A fill ECO then repairs the
+ECO stage's database on the parasitics of the filled layout (``make
+lane-fill-eco``, ``make top-fill-eco``), and the fill stage runs again on the
+repaired database (``make lane-refill``, ``make top-refill``), all in ``make
+signoff``. Any later ECO must run the fill stage again. Sign-off, the views
+and the top read the refilled layout. The fill stage changes no connection,
+and the netlist it writes must equal its input's.
 
 - **Decoupling cells.** The rows are filled again from empty with
   ``sg13g2_decap_8`` and ``sg13g2_decap_4``, and ``sg13g2_fill_2`` and
@@ -544,13 +551,17 @@ top's own rows 1.482 nF, 6.62 nF for the block (35.46 fF a
 from the kit's SPICE models). Before the fill stage the block had none.
 
 Sign-off's extraction reads no fill shapes, so the sign-off slacks are those
-of the layout without fill. The project's own check ``check-fill-timing``
-extracts both levels with every fill shape tied to a grounded net, which
-gives each wire at least the capacitance of floating fill, and times the
-lane, the top and the flat hierarchy in both modes at both corners. The
-hand-off views' SPEF comes from the same extraction with the fill, scaled for
-each corner. The lane's timing views for the top's flow and sign-off come
-from one nominal extraction with the fill grounded, used at every corner.
+of the layout without fill. Floating fill lies between two bounds of the
+project's own extraction: every fill shape tied to a grounded net, which
+gives each wire the most capacitance, and the layout without fill. Setup is
+judged at the slow corner with the fill grounded, and hold at the fast
+corner without fill. The fill ECO repairs to these bounds (setup at least
+0.20 ns, hold at least 0.045 ns), and ``check-fill-timing`` times the lane,
+the top and the flat hierarchy on them in every mode. The lane's timing
+views for the top's flow and sign-off, and the hand-off SPEF and Liberty,
+take the same bounds, one extraction a corner: slow with the fill grounded,
+fast without fill, and typical at the nominal rules with the fill
+grounded.
 
 Views
 -----
@@ -575,16 +586,17 @@ copy.
      - checked against the GDS's size and pins
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - one session a corner, from an SDC without ``set_driving_cell``, with
-       ``scan_en`` and ``test_mode`` free so that shift has its arcs
+     - one session a corner, each on its own corner's SPEF, from an SDC
+       without ``set_driving_cell``, with ``scan_en`` and ``test_mode`` free
+       so that shift and the at-speed capture have their arcs
    * - netlist
      - ``LEVEL.v``, ``LEVEL_pg.v``
      - without and with supply pins
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - the kit's nominal rules with capacitance times 1.12 and 0.88, and
-       metal resistance times 1.17 and 0.83, from the filled layout with the
-       fill grounded
+       metal resistance times 1.17 and 0.83; slow and typical with the fill
+       grounded, fast without fill (Fill)
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_atspeed.sdc``
      - each checked to time the layout as the project's SDC does in its mode

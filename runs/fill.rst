@@ -238,9 +238,73 @@ Metal2 (+0.077 ns), and Metal2 went back to 0.6 um for the whole die's
 density (+0.060 ns). The 0.20 ns quoted for 0.6 um in ``flow/fill/fill.mk``
 was measured against an extraction that still held the fill shapes. Floating
 fill couples a wire to its neighbours through the fill in series and adds
-less than this bound. No repair ran on the filled layout, and no keep-out
-follows the critical nets, so upsizing those two drivers, or a fill keep-out
-along their nets, is the fix left for a later release.
+less than this bound. In release 1.3 no repair ran on the filled layout.
+Release 1.4 adds one (below).
+
+Repair on the filled layout
+---------------------------
+
+Release 1.4 repairs what the fill costs. The ECO stage repaired on
+parasitics without fill and the fill stage ran after it, so nothing saw the
+loss above. A fill ECO stage (``make lane-fill-eco``, ``make top-fill-eco``)
+now extracts each level's filled layout at the slow corner with the fill
+grounded and at the fast corner without fill, the two bounds of floating
+fill, and repairs the ECO stage's database on those parasitics: sizing
+first, buffering in later rounds, and hold padding only at ends that miss.
+Untouched cells stay locked while it legalizes, only touched nets are
+rerouted, and the fill stage then runs again on its result (``make
+lane-refill``, ``make top-refill``, ``refill/10_refill.*``). Its floors are
++0.20 ns of setup and +0.045 ns of hold. The lane's views for the top and
+the hand-off SPEF take the same bounds, one extraction a corner: slow with
+the fill grounded, fast without fill, and typical at the nominal rules with
+the fill grounded.
+
+On the lane the stage found three setup ends under the floor
+(``u_scan.pair_sum[12]`` at +0.060 ns, ``pair_sum[11]`` at +0.126 ns and
+``u_fill.hist1_word[20]`` at +0.181 ns), six hold ends at the SRAM inputs
+(+0.035 to +0.045 ns) and two slew misses. It resized six cells (among them
+``fanout3321`` and ``_16646_`` from ``buf_2`` to ``buf_4``, and ``_18240_``
+and ``_18269_`` to their 2x sizes), added three hold buffers and one slew
+buffer, and rerouted 21 nets with no router, antenna or open faults. The
+top's stage had nothing to repair. The two weak drivers of the path into
+``pair_sum[12]`` were not resized: sizing the buffers around them met the
+floor, and ``sg13g2_a22oi_1`` has no larger size in the kit's library.
+
+.. list-table:: ``check-fill-timing``, on a build of the fill ECO stage before the release run
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Release 1.3
+     - Release 1.4
+   * - Lane setup, func, slow, fill grounded
+     - +0.060
+     - +0.317
+   * - Lane hold, func, fast, without fill
+     - +0.035
+     - +0.064
+   * - Top setup, func, slow, fill grounded
+     - +0.729
+     - +0.750
+   * - Top hold, func, fast, without fill
+     - +0.100
+     - +0.070
+   * - Flat setup, func, slow, fill grounded
+     - +0.060
+     - +0.317
+   * - Flat hold, func, fast, without fill
+     - +0.035
+     - +0.065
+   * - Lane sign-off setup and hold (no fill seen)
+     - +0.286, +0.024
+     - +0.340, +0.058
+
+The lane's and the flat setup with the fill grounded are now held by the
+read path of ``u_fill.u_hist1`` (``A_DOUT[20]`` through an ``inv_1`` and an
+``a22oi_1`` into ``u_fill.hist1_word[20]``, +0.317 ns), where the SRAM's
+6.949 ns clock-to-output leaves about 0.4 ns for logic and the fill takes
+little (+0.332 ns without fill). The path into ``pair_sum[12]`` is now
++0.438 ns with the fill grounded. The release run's own figures are in
+``release_1_4.rst``.
 
 Power, IR drop and current density
 ----------------------------------

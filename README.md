@@ -1,17 +1,18 @@
 # Sitiawan-GLM
 
-**Release 1.3 is commit `e394ba4`.** It delivers both levels filled: each
-level has a fill stage after its ECO stage, the kit's density rules pass on
-the whole die in the top's sign-off, and the timing is measured with the fill
-in by the project's own extraction ([runs/fill.rst](runs/fill.rst)). It also
-opens the lane's macro channels at both ends. Its figures come from the
-release run on a clean checkout of that commit, recorded in
-[runs/release_1_3.rst](runs/release_1_3.rst). The commits after it change
-`runs/` and this README, correct three sentences of the integration notes and
-the plan, and harden the self-tests of two own checks (runs/release_1_3.rst,
-Review after the release).
+**Release 1.4 is commit `5dab403`.** It adds a launch-on-capture
+transition-delay test of the whole block with its timing mode `atspeed`,
+closed at sign-off at both levels and flat, and a check of the launch
+cycle's power, IR drop and current density. It repairs the timing on the
+filled layout in a fill ECO stage and gives the views the right bound of
+floating fill at each corner. Its figures come from the release run on a
+clean checkout of that commit, recorded in
+[runs/release_1_4.rst](runs/release_1_4.rst) and
+[runs/atspeed_test.rst](runs/atspeed_test.rst). The commits after it change
+`runs/`, this README and the integration notes.
 
-Release 1.2 is commit `230a53a` ([runs/release_1_2.rst](runs/release_1_2.rst)),
+Release 1.3 is commit `e394ba4` ([runs/release_1_3.rst](runs/release_1_3.rst)),
+release 1.2 is commit `230a53a` ([runs/release_1_2.rst](runs/release_1_2.rst)),
 release 1.1 is commit `7a16487` ([runs/release_1_1.rst](runs/release_1_1.rst)),
 and release 1.0 is commit `e5a93cc`
 ([runs/release_1_0.rst](runs/release_1_0.rst)).
@@ -32,10 +33,10 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.3 on a clean
-checkout of commit `e394ba4`: one `make signoff`, then `signoff run
+Every figure below comes from the release run of release 1.4 on a clean
+checkout of commit `5dab403`: one `make signoff`, then `signoff run
 --release` on the lane and on the top in the same checkout
-([runs/release_1_3.rst](runs/release_1_3.rst)). "Release run" in a row names
+([runs/release_1_4.rst](runs/release_1_4.rst)). "Release run" in a row names
 that run and the check or report that gave the figure. The report excerpts
 are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 [runs/glm_top_release.txt](runs/glm_top_release.txt),
@@ -45,40 +46,49 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (6 min 54 s) |
-| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (20 min 9 s) |
-| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.42% (Metal2 36.10%, Metal3 36.13%), TopMetal1 36.63%, TopMetal2 59.41% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
-| Density, lane | every rule but TopMetal2's, which the top draws | passes: Activ 38.75%, Metal1 to Metal5 37.43 to 49.02%, TopMetal1 35.36% | release run, own check `check-density-lane` |
-| Timing with fill (own extraction, fill grounded) | at least 0, both modes, slow and fast | lane setup +0.060 ns, hold +0.055 ns; top alone +0.729 ns and +0.092 ns; flat +0.060 ns and +0.055 ns (func); `scan_en` +25.23 ns and +0.064 ns | release run, own check `check-fill-timing` |
-| Decoupling capacitance | none | 6.62 nF for the block: 1.285 nF a lane, 1.482 nF in the top's rows (none before the fill stage) | release run, `decap-capacitance` |
+| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (8 min 15 s) |
+| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (23 min 38 s) |
+| At-speed mode `atspeed`, 8.333 ns, lane | at least 0, slow and fast | setup +0.563 ns (slow), hold +0.059 ns (fast) | release run, lane sign-off |
+| At-speed mode, top (lanes by their views) | at least 0, slow and fast | setup +0.919 ns, hold +0.072 ns | release run, top sign-off |
+| At-speed mode, flat across the hierarchy | at least 0, slow and fast | setup +0.621 ns, hold +0.072 ns | release run, own check `check-flat-timing` |
+| Transition test coverage, whole block | at least 85% | **66.10% (not met)**; the scan path and the clock network set the limit (`runs/atspeed_test.rst`) | release run, `make transition-test`, `make transition-test-target` |
+| Transition patterns and tester time at 25 MHz | none | 4,775 patterns, 3,424,392 cycles, 137.0 ms (stuck-at: 3,753 patterns, 107.5 ms) | release run, `make transition-test`, `make scan-test` |
+| Transition patterns at the gates | no mismatch; planted faults caught | 128 launch-on-capture patterns through the chains of the routed netlists, 0 mismatches; a slow-to-rise fault on a lane cell and a slow-to-fall fault on a top cell each fail at their first detecting pattern and at none before | release run, `make transition-test` |
+| Launch-cycle power, busiest pattern | none | 171.0 mW for the block against 90.0 mW at the workload (same method): top's own cells 51.6 mW against 10.2 mW, worst lane 30.6 mW against 19.9 mW; pattern 2124, 5,291 flops switching | release run, own check `check-launch-power` |
+| IR drop at 1.25 times the launch-cycle power | 2% of 1.2 V, top plus lane | 0.97% VDD, 1.16% VSS (11.59 mV and 13.91 mV, top plus the worst lane) | release run, own check `check-launch-power` |
+| Current density at 1.25 times the launch-cycle power | 70% of the LEF DC limit | 93.1% of the allowed (top VSS TopMetal1), 0 over; the limit is reached at 1.07 times this power | release run, own check `check-launch-power` |
+| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.50% (Metal2 36.09%, Metal3 36.17%), TopMetal1 36.59%, TopMetal2 59.41% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
+| Density, lane | every rule but TopMetal2's, which the top draws | passes: Activ 38.75%, Metal1 to Metal5 37.44 to 49.03%, TopMetal1 35.36% | release run, own check `check-density-lane` |
+| Timing with fill after the fill ECO (own extraction) | setup at least 0.20 ns with the fill grounded (slow), hold at least 0.03 ns without fill (fast), every mode | lane setup +0.317 ns (fill grounded, slow), hold +0.064 ns (without fill, fast); top alone +0.750 ns and +0.070 ns; flat +0.317 ns and +0.065 ns (func); `atspeed` lane +0.349 ns and +0.064 ns, flat +0.348 ns and +0.065 ns; `scan_en` +25.60 ns and +0.102 ns (release 1.3: lane and flat setup +0.060 ns with the fill grounded, no repair) | release run, own check `check-fill-timing` |
+| Decoupling capacitance | none | 6.62 nF for the block: 1.285 nF a lane, 1.477 nF in the top's rows | release run, `decap-capacitance` |
 | Memory test, fault-free | every lane passes, `mbist_done` after edge 81,928 | all four lanes pass, `mbist_fail` 0, `mbist_done` after edge 81,928, RTL and routed lane netlist | release run, sign-off bench run `reset`, `make mbist-faults`, `make mbist-gates` |
 | Memory test, planted faults | each sets its own lane's bit and macro's flag, and no other | 21 faults in 7 runs (stuck-at, transition, aliasing, coupling in a word and between words, both macro types and both ports): all pass; one fault at the gates sets its lane's bit | release run, `make mbist-faults`, `make mbist-gates` |
 | Memory test cycles | none | 81,929, 0.683 ms at 120 MHz | release run, sign-off bench run `reset` |
-| Memory test paths, slow and fast | at least 0 | BIST pins setup +5.561 ns, hold +0.049 ns (fast); port B capture setup +0.413 ns; compare setup +1.863 ns, hold +0.236 ns (fast); latest `*_BIST_EN` 3.979 ns after the clock (slow) | release run, own check `check-bist-timing` |
+| Memory test paths, slow and fast | at least 0 | BIST pins setup +5.558 ns, hold +0.070 ns (fast); port B capture setup +0.417 ns; compare setup +3.251 ns, hold +0.236 ns (fast); latest `*_BIST_EN` 4.143 ns after the clock (slow) | release run, own check `check-bist-timing` |
 | Lane power during the memory test | below the peak workload, or IR checked at 1.25 times it | 15.63 mW against 19.93 mW at the workload, same method (lane 0, typical) | release run, own check `check-test-power` |
-| Stuck-at test coverage, whole block | at least 95% | **96.17%** | release run, `make scan-test` |
-| Stuck-at fault coverage | none | 92.32% uncollapsed, 91.74% collapsed | release run, `make scan-test` |
-| Stuck-at patterns | none | 3,740 (3,718 capture, 22 shift) | release run, `make scan-test` |
+| Stuck-at test coverage, whole block | at least 95% | **96.18%** | release run, `make scan-test` |
+| Stuck-at fault coverage | none | 92.35% uncollapsed, 91.76% collapsed | release run, `make scan-test` |
+| Stuck-at patterns | none | 3,753 (3,732 capture, 21 shift) | release run, `make scan-test` |
 | Scan chains | longest within 5% of the mean | 20 chains, longest 715, mean 714.0 | release run, top placement log and `scan-shift-top` |
-| Tester time at 25 MHz | none | 2,678,557 cycles, 107.1 ms, with the two reset-release pulses (104.8 ms in release 1.2) | release run, `make scan-test` |
+| Tester time at 25 MHz | none | 2,687,865 cycles, 107.5 ms, with the two reset-release pulses (107.1 ms in release 1.3) | release run, `make scan-test` |
 | Patterns at the gates | no mismatch | 128 patterns through the chains of the routed netlists, 0 mismatches; planted faults fail and pass as claimed | release run, `make scan-test` |
 | Outline | a rectangle about 1:4 (3.8 to 4.2), die area at most 7,000,000 um2 (top) and 1,360,000 um2 (lane) | 1316.16 by 5310.96 um, 1:4.04, 6,990,073 um2; lane 1150.08 by 1164.24 um, 1,338,969 um2 | release run, sign-off goals and floorplan check |
 | Apply latency | constant, at most 11 cycles | 10 cycles, spread 0 | release run, top sign-off bench |
 | Throughput | 4 pixels and 4 pairs a cycle | 4.0 and 4.0 | release run, sign-off bench (`workload`) |
-| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.286 ns (without fill, as sign-off extracts) | release run, lane sign-off |
-| Lane hold slack, fast corner | at least 0 | +0.024 ns (without fill) | release run, lane sign-off |
-| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.274 ns, 0.144 ns | release run, lane sign-off |
+| Lane setup slack, 8.333 ns, slow corner | at least 0 | +0.340 ns (without fill, as sign-off extracts) | release run, lane sign-off |
+| Lane hold slack, fast corner | at least 0 | +0.058 ns (without fill) | release run, lane sign-off |
+| Lane clock insertion, skew | 2.4 ns, 0.25 ns (lane share) | 1.274 ns, 0.148 ns | release run, lane sign-off |
 | Lane utilization at the floorplan | 53% | 54.9% | release run, own check `check-utilization` |
 | Lane static IR drop, fed at the 570 trunk landings a rail | 0.5% (lane share) | 0.117% | release run, lane sign-off |
 | Lane DRC, LVS, antenna | clean | clean with the fill in; the kit's extra DRC rules in the ordinary run only | release run, lane sign-off (ordinary and `--release`) |
-| Lane global route | no overflow | 0, tightest gcell 89% (98% in release 1.2) | release run, lane flow's global route |
-| Top setup and hold, slow and fast | at least 0 | +0.924 ns and +0.092 ns (without fill) | release run, top sign-off |
+| Lane global route | no overflow | **5 tracks over on 5 gcell edges** (Metal3 1, Metal5 4), which detailed routing resolves; tightest gcell 89%. Release 1.3 had the same report and was recorded as 0 | release run, lane flow's global route |
+| Top setup and hold, slow and fast | at least 0 | +0.919 ns and +0.072 ns (without fill; lanes by views with the slow bound at slow and the fast bound at fast) | release run, top sign-off |
 | Top DRC, LVS, antenna | clean | clean with the fill in and the density rules on the whole die, lanes as black boxes that their own run passed; the kit's extra DRC rules in the ordinary run only | release run, top sign-off (ordinary and `--release`) |
 | Top power at the workload | none | 90.7 mW, each lane at the 20.08 mW of its own run (an estimate, as the sign-off notes) | release run, top sign-off |
-| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.179 ns and 0.354 ns (slow), all 56 macro clock pins | release run, own check `check-clock-tree` |
-| Flat timing across the hierarchy | at least 0 | setup +0.286 ns, hold +0.024 ns (func), both modes, slow and fast, without fill | release run, own check `check-flat-timing` |
+| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.440 ns and 0.500 ns (slow), all 56 macro clock pins | release run, own check `check-clock-tree` |
+| Flat timing across the hierarchy | at least 0 | setup +0.340 ns, hold +0.058 ns (func), every mode, slow and fast, without fill | release run, own check `check-flat-timing` |
 | Scan enable in shift mode (40 ns) | at least 0 | setup +25.45 ns (slow), hold +0.075 ns (fast); enable pins reached 2.11 ns (earliest, input delay 0) to 15.28 ns (latest, input delay 10 ns) after the clock, slow | release run, own check `check-flat-timing` |
-| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.64% VDD, 0.65% VSS | release run, own check `check-ir-em` |
+| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.63% VDD, 0.65% VSS | release run, own check `check-ir-em` |
 | Current density at 1.25 times the workload, every wire and via | 70% of the LEF DC limit | 49.4% of the allowed (top VSS TopMetal1), 0 over | release run, own check `check-ir-em` |
 | Equivalence of the final netlists with the RTL | every point proved | lane 1129 of 1129 points, top 552 of 552 | release run, `eq-final` |
 | Scan shift through every chain, routed netlists | every chain | 20 top chains and 4 lane chains | release run, own checks `scan-shift-top`, `scan-shift-lane` |
@@ -87,7 +97,7 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 | Mutants, sign-off bench alone (binds at a release) | 26 of 30, 14 of 20 | top 27 and 15, lane 29 and 18 | release run, `signoff run --release` |
 | Mutants with the planted-fault bench | 26 of 30, 14 of 20 | top 28 and 17, lane 29 and 20 | release run, ordinary sign-off runs |
 | Coverage | 90% of lines and branches | lane 99.7% and 97.9% by the sign-off bench alone; top 99.8% and 99.6% in the ordinary run | release run, `signoff run --release` |
-| Top global route | no overflow | 0, tightest gcell 92% (87% in release 1.2) | release run, top flow's global route |
+| Top global route | no overflow | 0, tightest gcell 84% (92% in release 1.3) | release run, top flow's global route |
 
 IR-drop and current-density maps at 1.25 times the workload are in
 [runs/maps](runs/maps) with their margins in `maps.txt`, from the release
@@ -95,30 +105,29 @@ IR-drop and current-density maps at 1.25 times the workload are in
 
 ## Status
 
-Release 1.3 is **signed off**: on a clean checkout of commit `e394ba4`,
+Release 1.4 is **signed off**: on a clean checkout of commit `5dab403`,
 `make signoff` gave SIGNOFF PASS for `glm_lane` (30 checks) and `glm_top`
-(31 checks), the top's with the kit's density rules on the whole die, with
-every own check, the timing with fill, the memory test at RTL and at the
-gates, both equivalence proofs, the stuck-at scan test and the views'
-read-back passing, and `signoff run --release` then gave SIGNOFF PASS at
-both levels with the pending list empty
-([runs/release_1_3.rst](runs/release_1_3.rst)).
+(31 checks), in the modes `func`, `shift` and `atspeed`, with every own
+check, the fill ECO and refill stages, the timing with fill, both
+equivalence proofs, the stuck-at and the at-speed tests at the gates, the
+launch-cycle power check and the views' read-back passing, and `signoff run
+--release` then gave SIGNOFF PASS at both levels with the pending list empty
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-- Each level's GDS carries decoupling cells in its rows, metal fill from the
-  flow's fill command with the kit's rules, and Activ and GatPoly fill from
-  the kit's generator, all drawn by the fill stage (`flow/fill`) in `make
-  signoff`. The integration notes (Fill) give each layer's density at both
-  levels. The block adds 6.62 nF of decoupling between VDD and VSS.
-- Sign-off's extraction does not read fill. The project's own check
-  `check-fill-timing` extracts both levels with the fill grounded and times
-  them alone and flat; every slack stays at or above zero
-  ([runs/fill.rst](runs/fill.rst)).
-- The lane's macros stand 40 um off the west and east core edges, so both
-  macro channels open at both ends, and the lane's tightest global-route
-  gcell fell from 98% to 89%.
-- Top mutant 99 is proved harmless at the memory test controller's ports,
-  and the lane power rise of release 1.2 is traced to placement scatter of
-  the clock tree (runs/release_1_3.rst, Findings on release 1.2).
+- A launch-on-capture transition-delay test of the whole block
+  ([runs/atspeed_test.rst](runs/atspeed_test.rst)), generated in two time
+  frames, applied through the real chains and checked against planted late
+  transitions. Its coverage misses the 85% target: with `scan_en` low at
+  both pulses the scan path can neither launch nor capture, and clock-network
+  faults are not modelled.
+- Mode `atspeed` (`test_mode` high, `scan_en` low, 8.333 ns) times the
+  capture, the memory wrappers' folds included, at both levels and flat.
+- A fill ECO stage repairs each level on the parasitics of its filled layout
+  (setup with the fill grounded, hold without fill), and the fill stage runs
+  again after it ([runs/fill.rst](runs/fill.rst)). The lane's setup with the
+  fill grounded rose from +0.060 ns to +0.317 ns and its hold to +0.064 ns.
+- The lane's timing views and the hand-off SPEF take the slow bound (fill
+  grounded) at the slow corner and the fast bound (no fill) at the fast one.
 
 The RTL is release 1.2's. It was frozen at commit `a7d146b`, and three RTL
 changes followed: one for a failing test (commit `41125e4`, see
@@ -131,25 +140,26 @@ after the freeze to meet the 1:4 rectangle of the requirements, within the
 die area goals that the freeze fixed ([runs/reshape.rst](runs/reshape.rst)).
 
 Not run or not met (each with its reason in
-[runs/release_1_3.rst](runs/release_1_3.rst)):
+[runs/release_1_4.rst](runs/release_1_4.rst)):
 
-- **Timing with fill.** Sign-off's extraction reads no fill, so its slacks
-  are those of the layout without fill. The project's own extraction with
-  the fill grounded gives every slack at or above zero, but it takes the
-  lane's setup from +0.279 ns to +0.060 ns (own extraction) on a path whose
-  two weak drivers sit on long nets in the histogram channel. Grounded fill
-  is a bound; floating fill adds less. No repair ran on the filled layout
-  and no fill keep-out follows the critical nets (`fill.rst`).
-- **Lane hold.** +0.024 ns at the fast corner (sign-off, from
-  `u_fill.write_valid` into `u_hist1`), against +0.060 ns in release 1.2,
-  after the macros moved off the core edges. The ECO stage repairs only
-  slacks below zero, so it did not act.
-- **Density margins.** Metal2 and Metal3 stand at 36.1% on the whole die
-  against the global minimum of 35%. A later ECO must meet them again, and
-  the fill stage runs after it.
-- **Top global route.** The top's tightest gcell is 92%, against 87% in
-  release 1.2, after the top was rebuilt on the new lane views; it has no
-  overflow.
+- **Transition test coverage.** 66.10% against the target of 85%
+  (`atspeed_test.rst`). Two attempts to raise it fell short, and a third
+  within the protocol would stay under 76% even with every ND fault
+  outside the clock network detected. `make transition-test-target` checks the
+  target and fails; `make signoff` guards a floor of 64%. The scan path's
+  faults (AU), the clock network's (ND, not modelled) and the flops that a
+  held port loads at the launch set the limit.
+- **Launch-cycle checks.** Static, one cycle: the droop right after the
+  launch edge, glitch power and the shift's power are not analysed. The
+  current density at 1.25 times the busiest pattern's power stands at
+  93.1% of the allowed.
+- **At-speed patterns at the gates.** Zero-delay, 128 of them; the timing
+  at 120 MHz rests on mode `atspeed`.
+- **Lane global route.** The final global route reports 5 tracks over on
+  5 gcell edges, which detailed routing resolves with no DRC fault. Release
+  1.3's report was the same and was recorded as 0.
+- **Density margins.** Metal2 and Metal3 stand at 36.1% and 36.2% on the
+  whole die against the global minimum of 35%.
 - **Extra DRC rules in the release runs.** Left out by the release bars; they
   passed in the ordinary runs of the same checkout.
 - **Memory test.** Data retention, the bit-mask pins, dynamic and linked
@@ -158,25 +168,23 @@ Not run or not met (each with its reason in
   caught by the planted-fault bench alone. Top 99 is proved harmless at the
   controller's ports; the macros' reading of `*_BIST_WEN` and the lane's
   test-mode fold in the reset window are not proved (`memory_test.rst`).
+- **Functional macro pins.** The gates that hold the memory enables low in
+  test mode, and any cell between a wrapper's fold tap and a macro pin, are
+  tested by neither the scan tests nor the memory test (design review W1).
 - **Stuck-at test.** AU and ND faults as counted in `scan_test.rst`; the
-  generator assumes an ideal load and unload; transition-delay faults and the
-  data outputs are not tested; only 128 patterns are applied at the gates.
-  The tester time did not fall (pattern count, not chain length).
+  generator assumes an ideal load and unload; the data outputs are not
+  tested; only 128 patterns are applied at the gates.
 - **Mutants.** The functional survivors of release 1.1 keep their answers
-  (`mutants_third.rst`). `make mutant-proofs` and its self-test, with the
-  new top 99 proof, were run outside the release run and passed.
+  (`mutants_third.rst`). `make mutant-proofs` was not part of the release run.
 - **VSS drop** and no east TopMetal1 side on the VSS ring.
 - **Own current-density check.** About 5,000 supply segments and vias a rail
   at the top are judged at one cut or the minimum width; connections into
   cell pins on Metal1 are not judged.
-- **Views' parasitics.** The hand-off SPEF of the slow and fast corners
-  scales the nominal extraction in resistance and capacitance, and counts
-  the fill as grounded.
-- **Lane views at the top.** The top's sign-off times each lane by Liberty
-  views from one nominal extraction with the fill grounded at every corner;
-  the flat timing check covers the paths across the lane edge.
+- **Views' parasitics.** The hand-off SPEF and the lane's views scale the
+  nominal extraction in resistance and capacitance for the slow and fast
+  corners; the typical view keeps the fill grounded.
 - **`scan_out` in equivalence.** Not compared in either level's
-  equivalence; the scan shift check and the stuck-at test's gate-level run
+  equivalence; the scan shift check and the scan tests' gate-level runs
   exercise them.
 - **Top power.** Each lane counts with the power of its own run; the activity
   has no glitch power.
@@ -192,25 +200,28 @@ random start states with its self-test, the lane flow
 through placement with an equivalence proof of its netlist against the RTL,
 the early sign-off of both levels, the floorplan checks, the self-tests of
 the project's own checks, the stuck-at test generator's self-tests on a small
-circuit (`make scan-test-selftest`), the memory wrappers' bench (`make
+circuit (`make scan-test-selftest`), the transition test's self-tests on the
+same circuit (`make transition-test-selftest`), the memory wrappers' bench (`make
 memory-fold`) and the planted-fault memory test bench with its self-test
 (`make mbist-faults mbist-faults-selftest`). `.ci/run` installs the generator's pinned Python packages into
 `build/venv` first.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and through
-their ECO and fill stages, checks the lane's supply feed points against the
-top's layout, runs the sign-off command on the lane and then on the top, and
-then runs the project's own checks (flat timing, flat clock insertion and
-skew, IR drop and current density at 1.25 times the workload, utilization,
-timing with the fill, the lane's and the whole die's density, the decoupling
-capacitance, the memory test's paths and power, scan shift, four-state
-reset), the planted-fault
-memory test at RTL and on a routed lane netlist, the equivalence proofs of both final netlists, the
-stuck-at scan test (`make scan-test`: generation, 128 patterns at the gates,
-two planted faults, see [dft/README.rst](dft/README.rst)) and `make views`,
-which builds and reads back the hand-off views of both levels and hands off
-the test files. After a release run, `make record-maps` copies that run's IR
-and current-density maps into `runs/maps` with the commit that drew them.
+their ECO, fill, fill ECO and refill stages, checks the lane's supply feed
+points against the top's layout, and runs the sign-off command on the lane
+and then on the top. Two groups then run side by side: the project's own
+checks (flat timing in every mode, flat clock insertion and skew, IR drop and
+current density at 1.25 times the workload, utilization, timing with the
+fill, the lane's and the whole die's density, the decoupling capacitance, the
+memory test's paths and power, the planted-fault memory test at RTL and on a
+routed lane netlist, scan shift, four-state reset and the equivalence proofs
+of both final netlists), and the scan tests (`make scan-test` and `make
+transition-test`: generation, 128 patterns at the gates and planted faults
+each, see [dft/README.rst](dft/README.rst)) with the launch-cycle power check
+(`check-launch-power`). `make views` then builds and reads back the hand-off
+views of both levels and hands off the test files. After a release run,
+`make record-maps` copies that run's IR and current-density maps into
+`runs/maps` with the commit that drew them.
 
 The project needs these installed tools:
 
