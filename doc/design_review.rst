@@ -58,7 +58,10 @@ no longer share any height.
        stream gives every apply frame the next frame's tables for good.
      - Each apply frame pairs with the oldest build frame that started before
        it and has not been applied. An apply frame with none passes in bypass
-       and sets an error bit.
+       and sets an error bit. This holds only when the apply stream starts
+       every frame whose build part came before the reset before the first
+       build start of frame after it, or its delay line is emptied with the
+       same reset (interface specification, Where requests meet).
      - bench run ``reset``
    * - R4
      - medium

@@ -439,6 +439,10 @@ Operating hazards
   only when the new frame starts. If the new frame's first table shares its
   bank with a table of the cut frame, its write window is empty and it is
   refused.
+- After a reset in mid-traffic the apply stream must start every frame whose
+  build part came before the reset before the first build start of frame
+  after it, or its delay line must be emptied with the same reset. Otherwise
+  each later apply frame is corrected with the tables of a later build frame.
 
 What the chip adds
 ------------------

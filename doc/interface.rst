@@ -192,14 +192,19 @@ Status
 
    * - Bit of ``stat_error``
      - Set by
+     - First sampled high
    * - 0
      - a build framing error
+     - two edges after the beat that causes it
    * - 1
      - an apply stream error
+     - two edges after the beat that causes it
    * - 2
      - a table that missed its write window or found the curve buffer full
+     - the edge after the refusal or the missed window
    * - 3
      - a bad configuration packet
+     - two edges after the beat that causes it
 
 ``stat_ready`` is low during reset and initialization, and high after it. If
 ``rst_n`` is first sampled high at rising edge r, ``stat_ready`` rises after
@@ -271,6 +276,12 @@ Where requests meet
        the read value is undefined; ``stat_error[2]`` is set.
    * - Apply passes the middle of tile row g - 1 before table g is ready
      - Table g is refused, the bank keeps table g - 3, ``stat_error[2]`` is set.
+   * - A start of frame cuts an apply frame
+     - When the cutting start of frame takes an entry, the tables of tile rows
+       that the cut frame had not reached are refused (``stat_error[2]``)
+       unless their write has started. Without an entry the unpaired frame
+       reads no table. Each of those tables is then written when its window
+       opens, and refused if a later paired frame passes it first.
    * - A curve arrives while the curve buffer still holds an unwritten row
      - The new curve set is refused (its table is never written),
        ``stat_error[2]`` is set.
@@ -281,6 +292,12 @@ Where requests meet
      - All state restarts. Beats are ignored until ``stat_ready`` is high, and
        then until each stream's first start of frame. The first apply frame
        after reset is unpaired unless a build frame started before it.
+       Pairing restarts with the first build frame after the reset. The chip
+       must therefore let the apply stream start every frame whose build part
+       came before the reset before the first build start of frame after it,
+       or empty the apply stream's delay line with the same reset. Otherwise
+       each later apply frame is corrected with the tables of a later build
+       frame.
    * - Scan shift
      - Leaves every register and memory undefined. Functional use after shift
        starts with a reset.

@@ -140,8 +140,9 @@ The entry is y clamped to 0 to 1023. With M = Rc every islope is 4096 and the
 entry is 4 v.
 
 Lane i's table word at address v holds tile column i - 1 in bits 9:0, column i
-in bits 19:10 and column i + 1 in bits 29:20. Bits 31:30 are zero. Lane 0 has its
-own column in bits 9:0 and lane 3 its own in bits 29:20.
+in bits 19:10 and column i + 1 in bits 29:20. Bits 31:30 are zero. The outer lanes repeat their
+own column for the missing neighbour: lane 0's word holds columns 0, 0 and 1,
+and lane 3's holds 2, 3 and 3.
 
 Interpolation
 -------------
@@ -235,7 +236,8 @@ apply stream reads it up to the middle of tile row g - 2. The write of table g
 may start once the apply stream has finished with table g - 3, judged 8 cycles
 after the apply beat that showed it entered the top, and must end before the
 first apply beat that reads table g enters the top. Tables are written in the
-order of g.
+order of g. The apply stream finishes with a tile row by its position, also
+when no table was written for it.
 
 With both streams at one beat a cycle, every table is written inside its
 window when the apply stream lags the build stream by 128 to 224 rows. The
@@ -790,7 +792,9 @@ Mode changes
   accesses, which the macro's rule of no access in the cycle on either side
   of that edge forbids. This is harmless, because the start-up clear and
   table write rewrite every word. If ``mbist_en`` is still high when the
-  reset is released, the test starts again and ``stat_ready`` stays low.
+  reset is released, the test starts again and ``stat_ready`` stays low. Its
+  edge 0 is edge r + 2, r being the first edge at which ``rst_n`` is sampled
+  high.
 - ``test_mode`` rising in mid-test. The wrappers hold every BIST enable pin
   low at once. The lane input register takes ``mbist_en & ~test_mode``,
   so with t the first edge at which ``test_mode`` is high, it
