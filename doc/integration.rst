@@ -443,6 +443,10 @@ Operating hazards
   build part came before the reset before the first build start of frame
   after it, or its delay line must be emptied with the same reset. Otherwise
   each later apply frame is corrected with the tables of a later build frame.
+- At most eight pairing entries wait. Whole frames at a lag within bounds
+  leave four, so at most four starts of frame that begin no normal frame
+  (after or with a framing error) may come within one lag. One more is a
+  framing error, and every later apply frame passes in bypass until reset.
 
 What the chip adds
 ------------------

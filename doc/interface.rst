@@ -216,41 +216,57 @@ Build framing
 -------------
 
 After reset the build side ignores pixel beats until its first start of frame.
-A start of frame begins a frame of H tile rows (H from the active
-``FRAME_HEIGHT``) at tile row g0, the tile-row count since reset, and records
-the frame's pairing entry. The next frame's g0 is g0 + H, whatever happens to
-this frame.
+Every build start of frame makes the pending configuration active and begins a
+frame of H tile rows (H from the active ``FRAME_HEIGHT``) at tile row g0, the
+tile-row count since reset. It records the frame's pairing entry with g0, H and
+the number of tile rows that the frame completes. The next frame's g0 is
+g0 + H, whatever happens to this frame. The apply stream carries one frame for
+every build start of frame, so the entries keep the two streams in step.
 
 A framing error is any of:
 
 - ``tlast`` on a beat other than the 64th of a row, or missing on the 64th
 - a start of frame inside a frame
 - a pixel beat outside a frame, once a frame has started since reset
-- a start of frame while four pairing entries wait for their apply frames
+- a start of frame while eight pairing entries wait for their apply frames
 
 On a framing error ``stat_error[0]`` is set, the beat that shows it and the
 rest of the frame are dropped, the histogram being filled is discarded, and
-the frame's entry records the tile rows completed before the error. A start of
-frame that itself shows an error (for example a ``tlast`` on it) still starts
-its frame: the pending configuration takes effect and the entry is recorded
-with no completed tile row. The
-build side then ignores pixel beats up to the first start of frame that comes
-at least 1,024 cycles after the error. A start of frame that comes earlier is
-dropped with its frame (and is not a second error). A tile row that completed
-before the error is scanned and fitted as usual, even if its scan is still
-running when the error comes.
+the frame's entry keeps the tile rows completed before the error. A tile row
+that completed before the error is scanned and fitted as usual, even if its
+scan is still running when the error comes. The build side then ignores pixel
+beats up to the first start of frame that comes at least 1,024 cycles after
+the error.
+
+A start of frame that begins no normal frame still records its entry, with no
+completed tile row, and its beats are dropped. This holds for a start of frame
+that shows an error itself (for example a ``tlast`` on it), for one inside a
+frame, which first ends that frame with the error above, and for one that
+comes less than 1,024 cycles after an error, which is not a second error
+unless it finds eight entries waiting.
+Every apply pixel of such a frame is in bypass.
+
+The block holds eight entries. Whole frames at a lag within the bounds of the
+specification (Table write window) hold at most four, so the other four cover
+starts of frame that begin no normal frame within one lag. A start of frame
+that finds eight entries waiting records none, and pairing is lost: from the
+next apply start of frame on, every apply frame is unpaired until reset.
 
 Apply framing and pairing
 -------------------------
 
 After reset the apply side drops beats until its first start of frame. At a
-start of frame the apply side takes the oldest pairing entry. With none, the
-frame is unpaired: its beats pass in bypass and ``stat_error[1]`` is set. An
-apply frame ends after H tile rows of beats. ``stat_error[1]`` is also set by a
-``tlast`` that does not match the beat count (the count goes on, and only the
-count decides the position), by a start of frame inside a frame (which ends
-the frame and starts a new one), and by a beat outside a frame once a frame has
-started since reset (the beat is dropped).
+start of frame the apply side takes the oldest pairing entry. With none, or
+once pairing is lost, the frame is unpaired: its beats pass in bypass and
+``stat_error[1]`` is set. An apply start of frame does not see an entry
+recorded at the same edge, and a build start of frame still counts as waiting
+an entry that an apply start of frame takes at the same edge. A paired frame ends after the H
+tile rows of its entry, and an unpaired frame uses the active
+``FRAME_HEIGHT``, as it was before a build start of frame at the same edge. ``stat_error[1]`` is also set by a ``tlast`` that does not
+match the beat count (the count goes on, and only the count decides the
+position), by a start of frame inside a frame (which ends the frame and starts
+a new one), and by a beat outside a frame once a frame has started since reset
+(the beat is dropped).
 
 A pixel is in bypass when its frame is unpaired, or when its upper or lower
 table belongs to a tile row at or after the first one that its build frame did

@@ -250,14 +250,25 @@ table can miss its window. The interface specification gives the outcome.
 Frame pairing
 -------------
 
-Each build frame, at its start of frame, records an entry with its first tile
-row g0, its height H in tile rows and the number of tile rows that it
-completed. Each apply frame pairs with the oldest entry that has not been
-applied. An apply frame with no entry is unpaired and passes through in
-bypass. A paired apply frame takes g0 and H from its entry, so the vertical
-clamp and the banks follow the build frame even when the heights change from
-frame to frame. A pixel whose upper or lower table belongs to a tile row that
-the build frame did not complete (after a framing error) is passed in bypass.
+Every build start of frame records an entry with its first tile row g0, its
+height H in tile rows and the number of tile rows that the frame completed. A
+start of frame that begins no normal frame (one with a framing error of its
+own, one inside a frame, or one in the 1,024 cycles after a framing error)
+records its entry with no completed tile row. Each apply frame pairs with the
+oldest entry that has not been applied. The apply stream carries one frame for
+every build start of frame, so this keeps the pairing in step. An apply frame
+with no entry is unpaired and passes through in bypass. A paired apply frame
+takes g0 and H from its entry, so the vertical clamp and the banks follow the
+build frame even when the heights change from frame to frame. A pixel whose
+upper or lower table belongs to a tile row that the build frame did not
+complete is passed in bypass.
+
+The entries are held in a FIFO of eight. At a lag of at most 224 rows whole
+frames of one tile row leave at most four entries waiting, and the other four
+absorb starts of frame that begin no normal frame. A start of frame that finds
+the FIFO full is a framing error and records no entry. Every later apply frame
+is then unpaired until reset, because pairing by order can no longer be
+trusted.
 
 Start-up
 --------

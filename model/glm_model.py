@@ -7,7 +7,7 @@ BAND_WIDTH = 64
 TILE_HEIGHT = 64
 TEST_LEVELS = 32
 LATENCY = 10
-PAIRING_DEPTH = 4
+PAIRING_DEPTH = 8
 RECOVERY_CYCLES = 1024
 
 # Readiness after reset release, in cycles. Beats in between cannot be
@@ -230,9 +230,10 @@ def read_stimulus(path):
 # UNIT MODEL
 
 class Entry:
-    def __init__(self, g0, height):
+    def __init__(self, g0, height, recorded):
         self.g0 = g0
         self.height = height
+        self.recorded = recorded
         self.completed = 0
         self.failed = False
 
@@ -257,6 +258,7 @@ class GlmModel:
         self.pending = dict(RESET_CONFIG)
         self.active = dict(RESET_CONFIG)
         self.queue = []
+        self.pairing_lost = None    # cycle of the start of frame that found the entries full
         self.next_g0 = 0
         self.tables = {}
         self.table_done = {}
@@ -265,7 +267,7 @@ class GlmModel:
         self.reading = set()
         self.now_reading = set()
         self.last_build_sof = None
-        self.last_apply_sof = None
+        self.height_before_sof = None
 
         # BUILD SIDE
         self.build_started = False
@@ -346,26 +348,31 @@ class GlmModel:
         self.build_pixel(record)
 
     def build_sof(self, record):
+        # Every start of frame makes the pending configuration active and
+        # advances g0. All but one that finds the entries full record an
+        # entry, with no completed tile row unless a normal frame begins.
+        self.last_build_sof = self.cycle
+        self.height_before_sof = self.active[REG_FRAME_HEIGHT]
+        self.active = dict(self.pending)
+        height = self.active[REG_FRAME_HEIGHT] or 16
+        entry = Entry(self.next_g0, height, self.cycle)
+        self.next_g0 += height
+        if len(self.queue) >= PAIRING_DEPTH:
+            self.build_error()
+            if self.pairing_lost is None:
+                self.pairing_lost = self.cycle
+            return
+        self.queue.append(entry)
+        self.build_started = True
         if self.recovering_since is not None:
             if self.cycle - self.recovering_since < RECOVERY_CYCLES:
-                if self.pending != self.active:
-                    self.warn('dropped start of frame with pending configuration')
+                entry.failed = True
                 return
             self.recovering_since = None
         if self.build_frame is not None:
             self.build_error()
+            entry.failed = True
             return
-        if len(self.queue) >= PAIRING_DEPTH:
-            self.build_error()
-            return
-        self.check_pairing_race(self.last_apply_sof)
-        self.last_build_sof = self.cycle
-        self.active = dict(self.pending)
-        height = self.active[REG_FRAME_HEIGHT] or 16
-        entry = Entry(self.next_g0, height)
-        self.next_g0 += height
-        self.queue.append(entry)
-        self.build_started = True
         self.build_frame = entry
         self.tile_index = 0
         self.build_row = 0
@@ -440,29 +447,33 @@ class GlmModel:
             return
         self.apply_column = 0
         self.apply_row += 1
-        if self.apply_frame == 'unpaired' and self.apply_row == TILE_HEIGHT:
-            self.warn('unpaired frame longer than one tile row, whose height is assumed')
         if self.apply_row == TILE_HEIGHT * self.apply_height:
             self.apply_frame = None
             self.track_tables()
 
     def apply_sof(self):
+        # An entry recorded at this same edge is not seen yet, and pairing is
+        # lost from the first apply start of frame after the overflow.
         self.apply_started = True
         self.apply_row = 0
         self.apply_column = 0
-        self.check_pairing_race(self.last_build_sof)
-        self.last_apply_sof = self.cycle
-        if self.queue:
-            self.apply_frame = self.queue.pop(0)
-            self.apply_height = self.apply_frame.height
-        else:
-            self.error |= ERROR_APPLY
-            self.apply_frame = 'unpaired'
-            self.apply_height = self.active[REG_FRAME_HEIGHT] or 16
-
-    def check_pairing_race(self, other):
-        if other is not None and self.cycle - other <= 4:
-            self.warn('build and apply starts of frame too close to order')
+        entry = None
+        if self.queue and self.queue[0].recorded < self.cycle:
+            entry = self.queue.pop(0)
+        if self.pairing_lost is not None and self.cycle > self.pairing_lost:
+            entry = None
+        if entry is not None:
+            self.apply_frame = entry
+            self.apply_height = entry.height
+            return
+        # An unpaired frame takes the height that was active before a build
+        # start of frame at the same edge.
+        height = self.active[REG_FRAME_HEIGHT]
+        if self.last_build_sof == self.cycle:
+            height = self.height_before_sof
+        self.error |= ERROR_APPLY
+        self.apply_frame = 'unpaired'
+        self.apply_height = height or 16
 
     def correct(self, data):
         values = [(data >> (8 * lane)) & 0xFF for lane in range(LANES)]

@@ -86,23 +86,28 @@ module glm_stream_in (
   assign config_value = build_in_data[12:0];
 
   // PAIRING ENTRIES
-  // An entry waits here until an apply frame takes it. Its completed-row
-  // count is kept up to date while its build frame runs.
-  logic [2:0] entry_tag [4];
-  logic [7:0] entry_row [4];
-  logic [1:0] entry_bank [4];
-  logic [3:0] entry_last_tile [4];
-  logic [4:0] entry_done [4];
-  logic [1:0] entry_write;
-  logic [1:0] entry_read;
-  logic [2:0] entry_count;
+  // Every build start of frame leaves an entry, since the apply stream
+  // carries a frame for each. An entry waits here until an apply frame takes
+  // it, and its completed-row count is kept up to date while its build frame
+  // runs. Once a start of frame finds no free slot, pairing by order is lost
+  // and every later apply frame is unpaired until reset.
+  logic [3:0] entry_tag [8];
+  logic [7:0] entry_row [8];
+  logic [1:0] entry_bank [8];
+  logic [3:0] entry_last_tile [8];
+  logic [4:0] entry_done [8];
+  logic [2:0] entry_write;
+  logic [2:0] entry_read;
+  logic [3:0] entry_count;
   logic       entry_full;
   logic       entry_ready;
   logic       entry_push;
   logic       entry_pop;
+  logic       entry_taken;
+  logic       pairing_lost;
 
-  assign entry_full = entry_count[2];
-  assign entry_ready = entry_count != 3'd0;
+  assign entry_full = entry_count[3];
+  assign entry_ready = entry_count != 4'd0;
 
   // BUILD FRAMING
   logic       build_started;
@@ -117,9 +122,9 @@ module glm_stream_in (
   logic [1:0] build_bank;
   logic [7:0] next_row;
   logic [1:0] next_bank;
-  logic [2:0] next_tag;
-  logic [2:0] build_tag;
-  logic [1:0] build_slot;
+  logic [3:0] next_tag;
+  logic [3:0] build_tag;
+  logic [2:0] build_slot;
   logic [4:0] rows_done;
 
   logic       pixel_beat;
@@ -146,9 +151,9 @@ module glm_stream_in (
   assign start_beat = pixel_beat & build_in_user[0];
   assign start_allowed = ~build_recover | (&recover_count);
   assign start_taken = start_beat & start_allowed & ~build_in_frame & ~entry_full;
-  assign start_error = start_beat & start_allowed & (build_in_frame | entry_full);
+  assign start_error = start_beat & (build_in_frame | entry_full);
   assign stray_error = pixel_beat & ~build_in_user[0] & ~build_in_frame & build_started & ~build_recover;
-  assign frame_start = start_taken;
+  assign frame_start = start_beat;
 
   assign column_now = start_taken ? 6'd0 : build_column;
   assign line_now = start_taken ? 6'd0 : build_line;
@@ -166,7 +171,7 @@ module glm_stream_in (
   assign height_mod3 = 2'(frame_height % 5'd3);
   assign bank_sum = {1'b0, next_bank} + {1'b0, height_mod3};
 
-  assign entry_push = start_taken;
+  assign entry_push = start_beat & ~entry_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,14 +201,17 @@ module glm_stream_in (
         recover_count <= recover_count + 10'd1;
       end
 
-      if (start_taken) begin
+      if (start_beat) begin
+        next_row <= next_row + {3'd0, frame_height};
+        next_bank <= bank_sum >= 3'd3 ? 2'(bank_sum - 3'd3) : bank_sum[1:0];
+      end
+
+      if (entry_push) begin
         build_started <= 1'b1;
         build_last_tile <= pending_height - 4'd1;
         build_row <= next_row;
         build_bank <= next_bank;
-        next_row <= next_row + {3'd0, frame_height};
-        next_bank <= bank_sum >= 3'd3 ? 2'(bank_sum - 3'd3) : bank_sum[1:0];
-        next_tag <= next_tag + 3'd1;
+        next_tag <= next_tag + 4'd1;
         build_tag <= next_tag;
         build_slot <= entry_write;
         rows_done <= '0;
@@ -264,7 +272,7 @@ module glm_stream_in (
   logic [3:0] apply_last_tile;
   logic [7:0] apply_row;
   logic [1:0] apply_bank;
-  logic [2:0] apply_tag;
+  logic [3:0] apply_tag;
   logic [4:0] apply_done;
 
   logic       apply_start;
@@ -276,7 +284,7 @@ module glm_stream_in (
   logic [3:0] apply_last_tile_now;
   logic [7:0] apply_row_now;
   logic [1:0] apply_bank_now;
-  logic [2:0] apply_tag_now;
+  logic [3:0] apply_tag_now;
   logic [4:0] apply_done_now;
   logic [4:0] done_live;
   logic       lower_half;
@@ -292,8 +300,9 @@ module glm_stream_in (
   assign apply_start = apply_in_valid & apply_in_user;
   assign apply_pixel = apply_in_valid & (apply_in_user | apply_in_frame);
   assign entry_pop = apply_start & entry_ready;
+  assign entry_taken = entry_ready & ~pairing_lost;
 
-  assign paired_now = apply_start ? entry_ready : apply_paired;
+  assign paired_now = apply_start ? entry_taken : apply_paired;
   assign apply_column_now = apply_start ? 6'd0 : apply_column;
   assign apply_line_now = apply_start ? 6'd0 : apply_line;
   assign apply_tile_now = apply_start ? 4'd0 : apply_tile;
@@ -306,7 +315,7 @@ module glm_stream_in (
   always_comb begin
     apply_last_tile_now = apply_last_tile;
     if (apply_start) begin
-      apply_last_tile_now = entry_ready ? entry_last_tile[entry_read] : active_height - 4'd1;
+      apply_last_tile_now = entry_taken ? entry_last_tile[entry_read] : active_height - 4'd1;
     end
   end
 
@@ -340,7 +349,7 @@ module glm_stream_in (
     end else begin
       if (apply_start) begin
         apply_started <= 1'b1;
-        apply_paired <= entry_ready;
+        apply_paired <= entry_taken;
         apply_last_tile <= apply_last_tile_now;
         apply_tag <= apply_tag_now;
       end
@@ -415,17 +424,21 @@ module glm_stream_in (
       entry_write <= '0;
       entry_read <= '0;
       entry_count <= '0;
+      pairing_lost <= 1'b0;
     end else begin
       if (entry_push) begin
-        entry_write <= entry_write + 2'd1;
+        entry_write <= entry_write + 3'd1;
       end
       if (entry_pop) begin
-        entry_read <= entry_read + 2'd1;
+        entry_read <= entry_read + 3'd1;
       end
       if (entry_push && !entry_pop) begin
-        entry_count <= entry_count + 3'd1;
+        entry_count <= entry_count + 4'd1;
       end else if (entry_pop && !entry_push) begin
-        entry_count <= entry_count - 3'd1;
+        entry_count <= entry_count - 4'd1;
+      end
+      if (start_beat && entry_full) begin
+        pairing_lost <= 1'b1;
       end
     end
   end
@@ -444,7 +457,7 @@ module glm_stream_in (
 
   // ERRORS
   assign build_error = framing_error;
-  assign apply_error = (apply_start & (apply_in_frame | ~entry_ready))
+  assign apply_error = (apply_start & (apply_in_frame | ~entry_taken))
                      | (apply_pixel & (apply_in_last != apply_row_end))
                      | (apply_in_valid & ~apply_pixel & apply_started);
   assign packet_error = packet & ~(write_min_count | write_max_spread | write_height);

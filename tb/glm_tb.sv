@@ -1076,8 +1076,11 @@ module glm_tb;
   endfunction
 
   // A short row right after a complete tile row, a dropped row and a missing
-  // start of frame, each followed by a good frame. After the last error a start
-  // of frame 1,023 cycles later must be dropped and one 1,024 cycles later taken.
+  // start of frame, each followed by a good frame. The start of frame that
+  // comes inside the frame of the dropped row, and one that comes 1,023 cycles
+  // after the last error, begin no frame but record entries with no completed
+  // tile row, and their apply frames pass in bypass. A start of frame 1,024
+  // cycles after the error is taken.
   function automatic void run_framing();
     int short_row;
     int good [3];
@@ -1119,10 +1122,12 @@ module glm_tb;
     apply_paired(short_row, 128, 2 * 64);
     apply_paired(good[0], 128, 64);
     apply_paired(dropped_row, 128, 64);
+    apply_paired(dropped_frame, 128, 64);
     apply_paired(good[1], 128, 64);
+    apply_paired(early, 128, 64);
     apply_paired(good[2], 128, 64);
     expected_error = 1;
-    cycle_limit = 40000;
+    cycle_limit = 48000;
   endfunction
 
   // Flat tiles, tiles with one valid level and tiles with none beside textured
@@ -1214,13 +1219,18 @@ module glm_tb;
   // A stray apply beat, an apply frame with no build frame and a build frame
   // cut short by a framing error; tile-row numbers must carry on. Frames that
   // fail on their first beat then take the count past 128, where a frame of
-  // three tile rows fails in its third.
+  // three tile rows fails in its third; it starts with the entries of the
+  // last four waiting. Last, eight entries wait and a ninth start of frame
+  // loses the pairing, so every apply frame after it is unpaired.
   function automatic void run_unpaired();
     int first;
     int broken;
     int last;
     int skipped [9];
     int far;
+    int whole;
+    int waiting [7];
+    int overflow;
     start_run();
     wait_ready();
     send_packet(3, 1);
@@ -1253,7 +1263,8 @@ module glm_tb;
     // tile rows 4 to 132 skipped
     // The last skipped frame has one tile row, because its apply frame is cut
     // short after one beat and table 133 may only be written once that frame
-    // is done with table 130.
+    // is done with table 130. The apply frames of the last four start 70 rows
+    // after the first of them, once the next frame has started.
     wait_apply(5);
     send_packet(3, 0);
     for (int i = 0; i < 9; i++) begin
@@ -1265,8 +1276,10 @@ module glm_tb;
       frame_defect_beat[skipped[i]] = 0;
       send_frame(skipped[i]);
       idle(HOLDOFF);
-      apply_paired(skipped[i], 1, 1);
-      apply_program[apply_program.size() - 1].beats = 1;
+      if (i < 5) begin
+        apply_paired(skipped[i], 1, 1);
+        apply_program[apply_program.size() - 1].beats = 1;
+      end
     end
 
     send_packet(3, 3);
@@ -1275,9 +1288,42 @@ module glm_tb;
     frame_defect_row[far] = 2 * 64 + 10;
     frame_defect_beat[far] = 30;
     send_frame(far);
+    for (int i = 5; i < 9; i++) begin
+      apply_paired(skipped[i], (i == 5) ? 70 : 1, 1);
+      apply_program[apply_program.size() - 1].beats = 1;
+    end
     apply_paired(far, 128, 3 * 64);
+
+    // A whole frame of tile row 136, a start of frame with tlast and six in
+    // its recovery time, all of two tile rows, then a ninth start of frame
+    // 1,024 cycles later. The whole frame's apply frame starts after that and
+    // passes in bypass. The next unpaired frame has the active height of one
+    // tile row, so the second tile row of its beats is dropped.
+    wait_apply(apply_program.size());
+    send_packet(3, 1);
+    whole = add_frame(PATTERN_TEXTURE, seed * 16 + 31, 64);
+    send_frame(whole);
+    send_packet(3, 2);
+    for (int i = 0; i < 7; i++) begin
+      waiting[i] = add_frame(PATTERN_TEXTURE, seed * 16 + 32 + i, 1);
+      frame_beats[waiting[i]] = 1;
+      if (i == 0) begin
+        frame_defect[waiting[i]] = DEFECT_SHORT_ROW;
+        frame_defect_row[waiting[i]] = 0;
+        frame_defect_beat[waiting[i]] = 0;
+      end
+      send_frame(waiting[i]);
+      idle(3);
+    end
+    send_packet(3, 1);
+    idle(HOLDOFF);
+    overflow = add_frame(PATTERN_TEXTURE, seed * 16 + 39, 1);
+    frame_beats[overflow] = 1;
+    send_frame(overflow);
+    apply_paired(whole, 128, 64);
+    apply_paired(waiting[0], 0, 2 * 64);
     expected_error = 3;
-    cycle_limit = 70000;
+    cycle_limit = 110000;
   endfunction
 
   // Apply lagging by 40 rows: every table misses its window, so all three banks

@@ -7,6 +7,7 @@ class glm_tb_reference;
   localparam int MAX_SPREAD_RESET = 320;
   localparam int FRAME_HEIGHT_RESET = 4;
   localparam int HOLDOFF = 1024;
+  localparam int PAIRING_DEPTH = 8;
   localparam int MAX_TILE_ROWS = 256;     // the design counts tile rows in 8 bits
 
   typedef struct {
@@ -32,6 +33,8 @@ class glm_tb_reference;
   bit      build_in_frame;
   bit      build_holdoff;
   int      build_error_edge;
+  int      build_sof_edge;
+  int      height_before_sof;
   int      build_row;
   int      build_beat;
   int      build_height;
@@ -46,7 +49,10 @@ class glm_tb_reference;
   int      entry_g0 [$];
   int      entry_height [$];
   int      entry_done [$];
+  int      entry_edge [$];        // edge of the start of frame that recorded it
   int      entry_next;
+  bit      pairing_lost;
+  int      pairing_lost_edge;
 
   // TABLES BY TILE ROW
   bit      table_written [MAX_TILE_ROWS];
@@ -103,6 +109,8 @@ class glm_tb_reference;
     build_in_frame = 0;
     build_holdoff = 0;
     build_error_edge = 0;
+    build_sof_edge = -1;
+    height_before_sof = FRAME_HEIGHT_RESET;
     build_row = 0;
     build_beat = 0;
     build_height = 0;
@@ -113,7 +121,10 @@ class glm_tb_reference;
     entry_g0.delete();
     entry_height.delete();
     entry_done.delete();
+    entry_edge.delete();
     entry_next = 0;
+    pairing_lost = 0;
+    pairing_lost_edge = 0;
     for (int g = 0; g < MAX_TILE_ROWS; g++)
       table_written[g] = 0;
     apply_started = 0;
@@ -289,32 +300,49 @@ class glm_tb_reference;
       packet(data);
       return;
     end
-    if (build_holdoff) begin
-      if (user[0] && now - build_error_edge >= HOLDOFF)
-        build_holdoff = 0;
-      else
-        return;
-    end
     if (user[0]) begin
-      if (build_in_frame || entry_g0.size() - entry_next >= 4) begin
-        framing_error(now);
-        return;
-      end
+      // Every start of frame makes the pending configuration active and moves
+      // g0 on. All but one that finds eight entries waiting record an entry,
+      // which has no completed tile row unless a normal frame begins. An entry
+      // that the apply stream takes at this edge still counts here, as the
+      // build side is stepped first.
+      build_sof_edge = now;
+      height_before_sof = active_height;
       active_min_count = pending_min_count;
       active_max_spread = pending_max_spread;
       active_height = pending_height;
-      build_started = 1;
-      build_in_frame = 1;
       build_height = height_of(active_height);
       build_g0 = next_tile_row;
       next_tile_row += build_height;
-      build_row = 0;
-      build_beat = 0;
+      if (entry_g0.size() - entry_next >= PAIRING_DEPTH) begin
+        framing_error(now);
+        if (!pairing_lost) begin
+          pairing_lost = 1;
+          pairing_lost_edge = now;
+        end
+        return;
+      end
       entry_g0.push_back(build_g0);
       entry_height.push_back(build_height);
       entry_done.push_back(0);
+      entry_edge.push_back(now);
+      build_started = 1;
+      if (build_holdoff) begin
+        if (now - build_error_edge < HOLDOFF)
+          return;
+        build_holdoff = 0;
+      end
+      if (build_in_frame) begin
+        framing_error(now);
+        return;
+      end
+      build_in_frame = 1;
+      build_row = 0;
+      build_beat = 0;
       build_entry = entry_g0.size() - 1;
     end
+    else if (build_holdoff)
+      return;
     else if (!build_in_frame) begin
       if (build_started)
         framing_error(now);
@@ -405,16 +433,20 @@ class glm_tb_reference;
       apply_started = 1;
       apply_in_frame = 1;
       apply_position = 0;
-      if (entry_next < entry_g0.size()) begin
-        apply_paired = 1;
+      // An entry recorded at this edge is not seen, and from the first start
+      // of frame after the overflow every frame is unpaired until reset.
+      apply_paired = 0;
+      if (entry_next < entry_g0.size() && entry_edge[entry_next] < now) begin
+        apply_paired = !(pairing_lost && now > pairing_lost_edge);
         apply_entry = entry_next;
         apply_g0 = entry_g0[entry_next];
         apply_height = entry_height[entry_next];
         entry_next++;
       end
-      else begin
-        apply_paired = 0;
-        apply_height = height_of(active_height);
+      // An unpaired frame takes the height that was active before a build
+      // start of frame at the same edge.
+      if (!apply_paired) begin
+        apply_height = height_of(build_sof_edge == now ? height_before_sof : active_height);
         error_flags |= 2;
       end
     end

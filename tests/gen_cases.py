@@ -271,7 +271,8 @@ def framing_error():
     cycle = build_rows(trace, 1, TILE_HEIGHT + 5, pixel, faults=faults)
     error_cycle = 1 + (TILE_HEIGHT + 3) * BAND_WIDTH + 40
 
-    # Start of frame inside the recovery time, then one that counts
+    # Start of frame inside the recovery time, which records an entry of two
+    # tile rows with none completed, then one that counts
     build_rows(trace, error_cycle + 300, 1, uncorrelated(rng))
     trace.config(error_cycle + 500, REG_FRAME_HEIGHT, 1)
     build_rows(trace, error_cycle + 1100, TILE_HEIGHT, textured(rng, second))
@@ -281,7 +282,10 @@ def framing_error():
     cycle = apply_rows(trace, start, 32, random_values(rng))
     constant = lambda lane, row, column: (37 * row + 50 * lane) % 256
     apply_rows(trace, cycle, 2 * TILE_HEIGHT - 32, constant, sof=False)
-    apply_rows(trace, start + 2 * TILE_BEATS, TILE_HEIGHT, random_values(rng))
+
+    # The apply frame of that entry passes in bypass
+    apply_rows(trace, start + 2 * TILE_BEATS, 2 * TILE_HEIGHT, random_values(rng))
+    apply_rows(trace, start + 4 * TILE_BEATS, TILE_HEIGHT, random_values(rng))
     return trace
 
 
@@ -330,11 +334,22 @@ def bank_rotation():
     return trace
 
 
-def pairing_full():
-    transfers = [
-        [[lambda v, f=frame: v + 8 * (f + 1), lambda v, f=frame: v - 8 * f, lambda v, f=frame: 0.8 * v + 16 * f, lambda v: v]]
-        for frame in range(5)
+def frame_transfers(frames):
+    return [
+        [[lambda v, f=frame: v + 8 * (f + 1), lambda v, f=frame: v - 8 * f, lambda v, f=frame: 0.8 * v + 16 * f,
+          lambda v, f=frame: 255 - 0.9 * (255 - v) - 3 * f]]
+        for frame in range(frames)
     ]
+
+
+def pairing_full():
+    # Eight entries wait: four whole frames and four starts of frame that
+    # begin no frame. The ninth start of frame comes at the edge at which the
+    # first apply frame takes its entry, so it still counts eight, records
+    # none and loses the pairing. That apply frame is paired, and every later
+    # one is unpaired, even one whose build frame started after the overflow,
+    # until a reset.
+    transfers = frame_transfers(6)
     trace = Trace()
     trace.reset()
     trace.wait_ready()
@@ -343,18 +358,98 @@ def pairing_full():
     for frame in range(4):
         cycle = build_rows(trace, cycle, TILE_HEIGHT, row_pairs(transfers[frame]))
 
-    # Fifth start of frame with four entries waiting
-    error_cycle = cycle
-    build_rows(trace, error_cycle, 2, row_pairs(transfers[4]))
-    build_rows(trace, error_cycle + 2100, TILE_HEIGHT, row_pairs(transfers[4]))
+    # Entries of two tile rows: a start of frame with tlast, three more in its
+    # recovery time
+    trace.config(cycle, REG_FRAME_HEIGHT, 2)
+    error_cycle = cycle + 1
+    for n in range(4):
+        trace.build(error_cycle + 5 * n, [(n, 7)] * LANES, sof=True, tlast=n == 0)
+    trace.config(error_cycle + 20, REG_FRAME_HEIGHT, 1)
 
-    cycle = error_cycle + 200
-    for frame in range(5):
+    # Ninth start of frame and first apply frame at one edge
+    full_cycle = error_cycle + 1100
+    trace.build(full_cycle, [(9, 9)] * LANES, sof=True)
+    cycle = apply_rows(trace, full_cycle, TILE_HEIGHT, row_values)
+    for _ in range(3):
         cycle = apply_rows(trace, cycle, TILE_HEIGHT, row_values)
+
+    # A whole build frame after the overflow, recorded again, and the apply
+    # frames of the four short entries, cut after one beat
+    build_rows(trace, full_cycle + TILE_BEATS + 1, TILE_HEIGHT, row_pairs(transfers[4]))
+    for n in range(4):
+        apply_rows(trace, cycle + 3 * n, 1, row_values)
+        trace.truncate(cycle + 3 * n + 1)
+    cycle = apply_rows(trace, cycle + 12, TILE_HEIGHT, row_values)
 
     # Stray beats after the last frame
     apply_rows(trace, cycle + 5, 1, row_values, sof=False)
+
+    # Reset ends the lost pairing
+    trace.truncate(cycle + 5 + BAND_WIDTH + 40)
+    trace.reset()
+    trace.wait_ready()
+    trace.config(0, REG_FRAME_HEIGHT, 1)
+    build_rows(trace, 1, TILE_HEIGHT, row_pairs(transfers[5]))
+    apply_rows(trace, 1 + LAG_128, TILE_HEIGHT, row_values)
     return trace
+
+
+def pairing_four_waiting():
+    # Four starts of frame with tlast, each 1,024 cycles after the last, then
+    # a whole frame that finds their four entries waiting and records the
+    # fifth. Two one-beat apply frames take the first two entries; a build
+    # and an apply start of frame then meet at one edge twice. The whole
+    # frame's apply frame comes fifth, and the last one is unpaired.
+    transfers = frame_transfers(3)
+    trace = Trace()
+    trace.reset()
+    trace.wait_ready()
+    trace.config(0, REG_FRAME_HEIGHT, 1)
+    base = 1
+    for n in range(4):
+        trace.build(base + 1024 * n, [(40 * n + 3, 11)] * LANES, sof=True, tlast=True)
+    build_rows(trace, base + TILE_BEATS, TILE_HEIGHT, row_pairs(transfers[0]))
+    for offset in (2 * TILE_BEATS, 2 * TILE_BEATS + 6):
+        apply_rows(trace, base + offset, 1, row_values)
+        trace.truncate(base + offset + 1)
+    meet = base + 9299
+    build_rows(trace, meet, TILE_HEIGHT, row_pairs(transfers[1]))
+    build_rows(trace, meet + TILE_BEATS, TILE_HEIGHT, row_pairs(transfers[2]))
+    cycle = meet
+    for _ in range(6):
+        cycle = apply_rows(trace, cycle, TILE_HEIGHT, row_values)
+    return trace
+
+
+def pairing_dropped_third(inside):
+    # Eight frames of one tile row back to back, applied 204 rows later. The
+    # second frame fails: a wrong tlast 24 beats before its end puts the third
+    # start of frame in the recovery time, or a frame one row short puts it
+    # inside the second frame. Either way the third entry has no completed
+    # tile row, its apply frame passes in bypass, and apply frames 4 to 8 use
+    # the tables of build frames 4 to 8.
+    transfers = frame_transfers(8)
+    trace = Trace()
+    trace.reset()
+    trace.wait_ready()
+    trace.config(0, REG_FRAME_HEIGHT, 1)
+    cycle = 1
+    for frame in range(8):
+        rows = TILE_HEIGHT - 1 if inside and frame == 1 else TILE_HEIGHT
+        faults = {(TILE_HEIGHT - 1, 40): True} if not inside and frame == 1 else None
+        cycle = build_rows(trace, cycle, rows, row_pairs(transfers[frame]), faults=faults)
+    cycle = 1 + 204 * BAND_WIDTH
+    for frame in range(8):
+        cycle = apply_rows(trace, cycle, TILE_HEIGHT, row_values)
+    return trace
+
+
+def pairing_holdoff():
+    return pairing_dropped_third(inside=False)
+
+
+def pairing_inside_frame():
+    return pairing_dropped_third(inside=True)
 
 
 CASES = {
@@ -366,6 +461,9 @@ CASES = {
     'framing_error': framing_error,
     'bank_rotation': bank_rotation,
     'pairing_full': pairing_full,
+    'pairing_four_waiting': pairing_four_waiting,
+    'pairing_holdoff': pairing_holdoff,
+    'pairing_inside_frame': pairing_inside_frame,
 }
 
 

@@ -222,6 +222,61 @@ class Streams(unittest.TestCase):
         self.assertEqual(self.run_trace(trace)[1], 0)
 
 
+class Pairing(unittest.TestCase):
+    def run_model(self, trace):
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / 'trace.hex'
+            path.write_text(trace.text('test'))
+            records = gm.read_stimulus(path)
+        model = gm.GlmModel()
+        outputs, error = model.run(records)
+        self.assertEqual(model.warnings, [])
+        return model, outputs, error
+
+    def start(self):
+        trace = gen_cases.Trace()
+        trace.reset()
+        trace.wait_ready()
+        trace.config(0, gen_cases.REG_FRAME_HEIGHT, 1)
+        return trace
+
+    def test_starts_that_begin_no_frame_record_entries(self):
+        pixel = lambda lane, row, column: (row, column)
+        trace = self.start()
+        trace.build(1, [(1, 1)] * 4, sof=True, tlast=True)
+        trace.config(2, gen_cases.REG_FRAME_HEIGHT, 2)
+        trace.build(100, [(1, 1)] * 4, sof=True)
+        cycle = gen_cases.build_rows(trace, 1100, 1, pixel)
+        trace.build(cycle, [(1, 1)] * 4, sof=True)
+        model, _, error = self.run_model(trace)
+        self.assertEqual(error, gm.ERROR_BUILD)
+        self.assertEqual([(e.g0, e.height, e.completed, e.failed) for e in model.queue],
+                         [(0, 1, 0, True), (1, 2, 0, True), (3, 2, 0, True), (5, 2, 0, True)])
+        self.assertEqual(model.next_g0, 7)
+
+    def test_same_edge_and_overflow(self):
+        # The first apply frame does not see the entry recorded at its edge.
+        # The ninth start of frame counts the entry taken at its edge, so it
+        # finds eight, and the apply frame after it is unpaired.
+        values = lambda lane, row, column: 10 + lane
+        trace = gen_cases.Trace()
+        trace.reset()
+        trace.wait_ready()
+        trace.apply(1, [10, 11, 12, 13], sof=True)
+        for n in range(8):
+            trace.build(1 + 2 * n, [(1, 1)] * 4, sof=True, tlast=n == 0)
+        gen_cases.apply_rows(trace, 20, 1, values)
+        trace.build(20, [(1, 1)] * 4, sof=True)
+        trace.build(40, [(1, 1)] * 4, sof=True)
+        gen_cases.apply_rows(trace, 84, 1, values)
+        model, outputs, error = self.run_model(trace)
+        self.assertEqual(error, gm.ERROR_BUILD | gm.ERROR_APPLY)
+        self.assertIsNotNone(model.pairing_lost)
+        self.assertEqual(len(model.queue), 7)
+        self.assertEqual(model.apply_frame, 'unpaired')
+        self.assertEqual(len(outputs), 1 + 2 * 64)
+
+
 class Cases(unittest.TestCase):
     def test_identity_case_gives_four_v(self):
         path = ROOT / 'tests' / 'cases' / 'identity_after_reset.hex'
