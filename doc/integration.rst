@@ -189,10 +189,11 @@ reaches a scan flop.
    * - 4 i + k
      - lane i's chain k, then a segment of the top's own flops near the lane's
        scan pins
-     - 599 in the lane and 115 in the top, 714 (chain 0 has 116, 715)
+     - 599 in the lane and 120 in the top, 719 (chains 0 to 4 have 121,
+       720)
    * - 16 to 19
      - the top's own flops
-     - 714
+     - 719
 
 Every chain starts at ``scan_in[k]`` and ends at ``scan_out[k]`` with no
 inversion. The segments are sized in each build from the lanes' chains, so
@@ -210,24 +211,24 @@ controllers add about 9,600 faults a lane, so the pattern count rose from
 balanced chains a routed top built on the lanes of release 1.1 took 2,186
 patterns and 59.2 ms.
 
-.. list-table:: Stuck-at and at-speed tests of release 1.4, from ``make scan-test`` and ``make transition-test`` in its release run (``runs/release_1_4.rst``)
+.. list-table:: Stuck-at and at-speed tests of release 1.5, from ``make scan-test`` and ``make transition-test`` in its release run (``runs/release_1_5.rst``)
    :header-rows: 1
 
    * - Figure
      - Stuck-at
      - At-speed (launch on capture)
    * - faults, uncollapsed
-     - 538,514
-     - 538,514 (slow to rise and slow to fall)
+     - 541,350
+     - 541,350 (slow to rise and slow to fall)
    * - test coverage, uncollapsed
-     - 96.18% (target 95%)
-     - 66.10% (target 85%, not met, ``runs/atspeed_test.rst``)
+     - 96.19% (target 95%)
+     - 65.72% (target 85%, not met, ``runs/atspeed_test.rst``)
    * - patterns
-     - 3,753
-     - 4,775
+     - 3,813
+     - 4,845
    * - tester time at 25 MHz, with the two release pulses
-     - 2,687,865 cycles, 107.5 ms
-     - 3,424,392 cycles, 137.0 ms
+     - 2,749,895 cycles, 110.0 ms
+     - 3,498,812 cycles, 140.0 ms
 
 The test does not cover:
 
@@ -554,7 +555,7 @@ it over the lanes. The top's sign-off runs the density rules on the whole die
 (``[decks] density = true``), in windows and globally, minimum and maximum.
 
 The decoupling cells give each lane 1.285 nF between VDD and VSS and the
-top's own rows 1.482 nF, 6.62 nF for the block (35.46 fF a
+top's own rows 1.459 nF, 6.60 nF for the block (35.46 fF a
 ``sg13g2_decap_8`` and 17.92 fF a ``sg13g2_decap_4`` at 1.2 V, typical,
 from the kit's SPICE models). Before the fill stage the block had none.
 

@@ -7,7 +7,10 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 8 and top run 15 come from the release run of release 1.3 (``make
+Lane run 9 and top run 16 come from the release run of release 1.5 (``make
+signoff`` on a clean checkout of commit ``ec13aea``, ``release_1_5.rst``);
+the lane is the same as in release 1.4, whose top is recorded in
+``release_1_4.rst`` alone. Lane run 8 and top run 15 come from the release run of release 1.3 (``make
 signoff`` on a clean checkout of commit ``e394ba4``, ``release_1_3.rst``),
 with the fill in; sign-off's slacks do not see the fill (``fill.rst``). Lane
 run 7 and top run 14 come from the release run of release 1.2 (``make
@@ -271,6 +274,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 393,093
+   * - lane
+     - 9: release 1.5 (``ec13aea``), as in release 1.4, fill ECO and refill
+     - GDS, ECO, fill, fill ECO, refill, sign-off (PASS)
+     - +0.340
+     - 0
+     - +0.058
+     - 5
+     - 0
+     - 275,370
+   * - top
+     - 16: on lane run 9, release 1.5, eight-entry pairing FIFO
+     - GDS, ECO, fill, fill ECO, refill, sign-off (PASS)
+     - +0.957
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 401,984
 
 Records
 -------

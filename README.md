@@ -1,17 +1,18 @@
 # Sitiawan-GLM
 
-**Release 1.4 is commit `5dab403`.** It adds a launch-on-capture
-transition-delay test of the whole block with its timing mode `atspeed`,
-closed at sign-off at both levels and flat, and a check of the launch
-cycle's power, IR drop and current density. It repairs the timing on the
-filled layout in a fill ECO stage and gives the views the right bound of
-floating fill at each corner. Its figures come from the release run on a
-clean checkout of that commit, recorded in
-[runs/release_1_4.rst](runs/release_1_4.rst) and
-[runs/atspeed_test.rst](runs/atspeed_test.rst). The commits after it change
+**Release 1.5 is commit `ec13aea`.** Every build start of frame now
+records a pairing entry, also one that begins no normal frame, so every
+apply frame pairs with its own build frame, and the entry FIFO holds eight
+entries. The top was laid out again on that RTL and signed off with the
+lane, which the same flow rebuilt unchanged. Its figures come from the
+release run on a clean checkout of that commit, recorded in
+[runs/release_1_5.rst](runs/release_1_5.rst). The commits after it change
 `runs/`, this README and the integration notes.
 
-Release 1.3 is commit `e394ba4` ([runs/release_1_3.rst](runs/release_1_3.rst)),
+Release 1.4 is commit `5dab403` ([runs/release_1_4.rst](runs/release_1_4.rst)),
+which added the launch-on-capture transition-delay test
+([runs/atspeed_test.rst](runs/atspeed_test.rst)) and the fill ECO stage,
+release 1.3 is commit `e394ba4` ([runs/release_1_3.rst](runs/release_1_3.rst)),
 release 1.2 is commit `230a53a` ([runs/release_1_2.rst](runs/release_1_2.rst)),
 release 1.1 is commit `7a16487` ([runs/release_1_1.rst](runs/release_1_1.rst)),
 and release 1.0 is commit `e5a93cc`
@@ -33,10 +34,10 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.4 on a clean
-checkout of commit `5dab403`: one `make signoff`, then `signoff run
+Every figure below comes from the release run of release 1.5 on a clean
+checkout of commit `ec13aea`: one `make signoff`, then `signoff run
 --release` on the lane and on the top in the same checkout
-([runs/release_1_4.rst](runs/release_1_4.rst)). "Release run" in a row names
+([runs/release_1_5.rst](runs/release_1_5.rst)). "Release run" in a row names
 that run and the check or report that gave the figure. The report excerpts
 are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 [runs/glm_top_release.txt](runs/glm_top_release.txt),
@@ -46,31 +47,31 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (8 min 15 s) |
-| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (23 min 38 s) |
+| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (9 min 0 s) |
+| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (23 min 3 s) |
 | At-speed mode `atspeed`, 8.333 ns, lane | at least 0, slow and fast | setup +0.563 ns (slow), hold +0.059 ns (fast) | release run, lane sign-off |
-| At-speed mode, top (lanes by their views) | at least 0, slow and fast | setup +0.919 ns, hold +0.072 ns | release run, top sign-off |
-| At-speed mode, flat across the hierarchy | at least 0, slow and fast | setup +0.621 ns, hold +0.072 ns | release run, own check `check-flat-timing` |
-| Transition test coverage, whole block | at least 85% | **66.10% (not met)**; the scan path and the clock network set the limit (`runs/atspeed_test.rst`) | release run, `make transition-test`, `make transition-test-target` |
-| Transition patterns and tester time at 25 MHz | none | 4,775 patterns, 3,424,392 cycles, 137.0 ms (stuck-at: 3,753 patterns, 107.5 ms) | release run, `make transition-test`, `make scan-test` |
+| At-speed mode, top (lanes by their views) | at least 0, slow and fast | setup +0.957 ns, hold +0.060 ns | release run, top sign-off |
+| At-speed mode, flat across the hierarchy | at least 0, slow and fast | setup +0.621 ns, hold +0.044 ns | release run, own check `check-flat-timing` |
+| Transition test coverage, whole block | at least 85% | **65.72% (not met)**; the scan path and the clock network set the limit (`runs/atspeed_test.rst`) | release run, `make transition-test`, `make transition-test-target` |
+| Transition patterns and tester time at 25 MHz | none | 4,845 patterns, 3,498,812 cycles, 140.0 ms (stuck-at: 3,813 patterns, 110.0 ms) | release run, `make transition-test`, `make scan-test` |
 | Transition patterns at the gates | no mismatch; planted faults caught | 128 launch-on-capture patterns through the chains of the routed netlists, 0 mismatches; a slow-to-rise fault on a lane cell and a slow-to-fall fault on a top cell each fail at their first detecting pattern and at none before | release run, `make transition-test` |
-| Launch-cycle power, busiest pattern | none | 171.0 mW for the block against 90.0 mW at the workload (same method): top's own cells 51.6 mW against 10.2 mW, worst lane 30.6 mW against 19.9 mW; pattern 2124, 5,291 flops switching | release run, own check `check-launch-power` |
-| IR drop at 1.25 times the launch-cycle power | 2% of 1.2 V, top plus lane | 0.97% VDD, 1.16% VSS (11.59 mV and 13.91 mV, top plus the worst lane) | release run, own check `check-launch-power` |
-| Current density at 1.25 times the launch-cycle power | 70% of the LEF DC limit | 93.1% of the allowed (top VSS TopMetal1), 0 over; the limit is reached at 1.07 times this power | release run, own check `check-launch-power` |
-| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.50% (Metal2 36.09%, Metal3 36.17%), TopMetal1 36.59%, TopMetal2 59.41% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
+| Launch-cycle power, busiest pattern | none | 176.3 mW for the block against 90.9 mW at the workload (same method): top's own cells 55.4 mW against 11.2 mW, worst lane 31.9 mW against 19.9 mW; pattern 3248, 5,349 flops switching | release run, own check `check-launch-power` |
+| IR drop at 1.25 times the launch-cycle power | 2% of 1.2 V, top plus lane | 0.96% VDD, 1.24% VSS (11.57 mV and 14.86 mV, top plus the worst lane) | release run, own check `check-launch-power` |
+| Current density at 1.25 times the launch-cycle power | 70% of the LEF DC limit | 95.2% of the allowed (top VSS TopMetal1), 0 over; the limit is reached at 1.05 times this power | release run, own check `check-launch-power` |
+| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.38% (Metal2 36.10%, Metal3 36.10%), TopMetal1 36.52%, TopMetal2 59.41% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
 | Density, lane | every rule but TopMetal2's, which the top draws | passes: Activ 38.75%, Metal1 to Metal5 37.44 to 49.03%, TopMetal1 35.36% | release run, own check `check-density-lane` |
-| Timing with fill after the fill ECO (own extraction) | setup at least 0.20 ns with the fill grounded (slow), hold at least 0.03 ns without fill (fast), every mode | lane setup +0.317 ns (fill grounded, slow), hold +0.064 ns (without fill, fast); top alone +0.750 ns and +0.070 ns; flat +0.317 ns and +0.065 ns (func); `atspeed` lane +0.349 ns and +0.064 ns, flat +0.348 ns and +0.065 ns; `scan_en` +25.60 ns and +0.102 ns (release 1.3: lane and flat setup +0.060 ns with the fill grounded, no repair) | release run, own check `check-fill-timing` |
-| Decoupling capacitance | none | 6.62 nF for the block: 1.285 nF a lane, 1.477 nF in the top's rows | release run, `decap-capacitance` |
+| Timing with fill after the fill ECO (own extraction) | setup at least 0.20 ns with the fill grounded (slow), hold at least 0.03 ns without fill (fast), every mode | lane setup +0.317 ns (fill grounded, slow), hold +0.064 ns (without fill, fast); top alone +0.776 ns and +0.096 ns; flat +0.317 ns and +0.048 ns (func); `atspeed` lane +0.349 ns and +0.064 ns, flat +0.348 ns and +0.048 ns; `scan_en` +25.76 ns and +0.049 ns (release 1.3: lane and flat setup +0.060 ns with the fill grounded, no repair) | release run, own check `check-fill-timing` |
+| Decoupling capacitance | none | 6.60 nF for the block: 1.285 nF a lane, 1.459 nF in the top's rows | release run, `decap-capacitance` |
 | Memory test, fault-free | every lane passes, `mbist_done` after edge 81,928 | all four lanes pass, `mbist_fail` 0, `mbist_done` after edge 81,928, RTL and routed lane netlist | release run, sign-off bench run `reset`, `make mbist-faults`, `make mbist-gates` |
 | Memory test, planted faults | each sets its own lane's bit and macro's flag, and no other | 21 faults in 7 runs (stuck-at, transition, aliasing, coupling in a word and between words, both macro types and both ports): all pass; one fault at the gates sets its lane's bit | release run, `make mbist-faults`, `make mbist-gates` |
 | Memory test cycles | none | 81,929, 0.683 ms at 120 MHz | release run, sign-off bench run `reset` |
-| Memory test paths, slow and fast | at least 0 | BIST pins setup +5.558 ns, hold +0.070 ns (fast); port B capture setup +0.417 ns; compare setup +3.251 ns, hold +0.236 ns (fast); latest `*_BIST_EN` 4.143 ns after the clock (slow) | release run, own check `check-bist-timing` |
+| Memory test paths, slow and fast | at least 0 | BIST pins setup +5.558 ns, hold +0.070 ns (fast); port B capture setup +0.417 ns; compare setup +3.251 ns, hold +0.236 ns (fast); latest `*_BIST_EN` 3.995 ns after the clock (slow) | release run, own check `check-bist-timing` |
 | Lane power during the memory test | below the peak workload, or IR checked at 1.25 times it | 15.63 mW against 19.93 mW at the workload, same method (lane 0, typical) | release run, own check `check-test-power` |
-| Stuck-at test coverage, whole block | at least 95% | **96.18%** | release run, `make scan-test` |
-| Stuck-at fault coverage | none | 92.35% uncollapsed, 91.76% collapsed | release run, `make scan-test` |
-| Stuck-at patterns | none | 3,753 (3,732 capture, 21 shift) | release run, `make scan-test` |
-| Scan chains | longest within 5% of the mean | 20 chains, longest 715, mean 714.0 | release run, top placement log and `scan-shift-top` |
-| Tester time at 25 MHz | none | 2,687,865 cycles, 107.5 ms, with the two reset-release pulses (107.1 ms in release 1.3) | release run, `make scan-test` |
+| Stuck-at test coverage, whole block | at least 95% | **96.19%** | release run, `make scan-test` |
+| Stuck-at fault coverage | none | 92.37% uncollapsed, 91.80% collapsed | release run, `make scan-test` |
+| Stuck-at patterns | none | 3,813 (3,793 capture, 20 shift) | release run, `make scan-test` |
+| Scan chains | longest within 5% of the mean | 20 chains, longest 720, mean 719.2 | release run, top placement log and `scan-shift-top` |
+| Tester time at 25 MHz | none | 2,749,895 cycles, 110.0 ms, with the two reset-release pulses (107.5 ms in release 1.4) | release run, `make scan-test` |
 | Patterns at the gates | no mismatch | 128 patterns through the chains of the routed netlists, 0 mismatches; planted faults fail and pass as claimed | release run, `make scan-test` |
 | Outline | a rectangle about 1:4 (3.8 to 4.2), die area at most 7,000,000 um2 (top) and 1,360,000 um2 (lane) | 1316.16 by 5310.96 um, 1:4.04, 6,990,073 um2; lane 1150.08 by 1164.24 um, 1,338,969 um2 | release run, sign-off goals and floorplan check |
 | Apply latency | constant, at most 11 cycles | 10 cycles, spread 0 | release run, top sign-off bench |
@@ -82,22 +83,22 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 | Lane static IR drop, fed at the 570 trunk landings a rail | 0.5% (lane share) | 0.117% | release run, lane sign-off |
 | Lane DRC, LVS, antenna | clean | clean with the fill in; the kit's extra DRC rules in the ordinary run only | release run, lane sign-off (ordinary and `--release`) |
 | Lane global route | no overflow | **5 tracks over on 5 gcell edges** (Metal3 1, Metal5 4), which detailed routing resolves; tightest gcell 89%. Release 1.3 had the same report and was recorded as 0 | release run, lane flow's global route |
-| Top setup and hold, slow and fast | at least 0 | +0.919 ns and +0.072 ns (without fill; lanes by views with the slow bound at slow and the fast bound at fast) | release run, top sign-off |
+| Top setup and hold, slow and fast | at least 0 | +0.957 ns and +0.060 ns (without fill; lanes by views with the slow bound at slow and the fast bound at fast) | release run, top sign-off |
 | Top DRC, LVS, antenna | clean | clean with the fill in and the density rules on the whole die, lanes as black boxes that their own run passed; the kit's extra DRC rules in the ordinary run only | release run, top sign-off (ordinary and `--release`) |
-| Top power at the workload | none | 90.7 mW, each lane at the 20.08 mW of its own run (an estimate, as the sign-off notes) | release run, top sign-off |
-| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.440 ns and 0.500 ns (slow), all 56 macro clock pins | release run, own check `check-clock-tree` |
-| Flat timing across the hierarchy | at least 0 | setup +0.340 ns, hold +0.058 ns (func), every mode, slow and fast, without fill | release run, own check `check-flat-timing` |
-| Scan enable in shift mode (40 ns) | at least 0 | setup +25.45 ns (slow), hold +0.075 ns (fast); enable pins reached 2.11 ns (earliest, input delay 0) to 15.28 ns (latest, input delay 10 ns) after the clock, slow | release run, own check `check-flat-timing` |
-| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.63% VDD, 0.65% VSS | release run, own check `check-ir-em` |
-| Current density at 1.25 times the workload, every wire and via | 70% of the LEF DC limit | 49.4% of the allowed (top VSS TopMetal1), 0 over | release run, own check `check-ir-em` |
+| Top power at the workload | none | 91.6 mW, each lane at the 20.08 mW of its own run (an estimate, as the sign-off notes) | release run, top sign-off |
+| Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.282 ns and 0.387 ns (slow), all 56 macro clock pins | release run, own check `check-clock-tree` |
+| Flat timing across the hierarchy | at least 0 | setup +0.340 ns, hold +0.044 ns (func), every mode, slow and fast, without fill | release run, own check `check-flat-timing` |
+| Scan enable in shift mode (40 ns) | at least 0 | setup +25.91 ns (slow), hold +0.054 ns (fast); enable pins reached 2.26 ns (earliest, input delay 0) to 14.85 ns (latest, input delay 10 ns) after the clock, slow | release run, own check `check-flat-timing` |
+| IR drop at 1.25 times the workload | 2% of 1.2 V, top plus lane | 0.63% VDD, 0.64% VSS | release run, own check `check-ir-em` |
+| Current density at 1.25 times the workload, every wire and via | 70% of the LEF DC limit | 49.9% of the allowed (top VSS TopMetal1), 0 over | release run, own check `check-ir-em` |
 | Equivalence of the final netlists with the RTL | every point proved | lane 1129 of 1129 points, top 552 of 552 | release run, `eq-final` |
 | Scan shift through every chain, routed netlists | every chain | 20 top chains and 4 lane chains | release run, own checks `scan-shift-top`, `scan-shift-lane` |
 | No unknown control output after reset | none | none, RTL and lane netlist | release run, own check `reset-x` |
 | Hand-off views read back | no mismatch | all views of both levels, and the test files | release run, `make views` |
 | Mutants, sign-off bench alone (binds at a release) | 26 of 30, 14 of 20 | top 27 and 15, lane 29 and 18 | release run, `signoff run --release` |
 | Mutants with the planted-fault bench | 26 of 30, 14 of 20 | top 28 and 17, lane 29 and 20 | release run, ordinary sign-off runs |
-| Coverage | 90% of lines and branches | lane 99.7% and 97.9% by the sign-off bench alone; top 99.8% and 99.6% in the ordinary run | release run, `signoff run --release` |
-| Top global route | no overflow | 0, tightest gcell 84% (92% in release 1.3) | release run, top flow's global route |
+| Coverage | 90% of lines and branches | lane 99.7% and 97.9%, top 99.8% and 98.8%, by the sign-off bench alone | release run, `signoff run --release` |
+| Top global route | no overflow | 0, tightest gcell 91% (84% in release 1.4) | release run, top flow's global route |
 
 IR-drop and current-density maps at 1.25 times the workload are in
 [runs/maps](runs/maps) with their margins in `maps.txt`, from the release
@@ -105,15 +106,23 @@ IR-drop and current-density maps at 1.25 times the workload are in
 
 ## Status
 
-Release 1.4 is **signed off**: on a clean checkout of commit `5dab403`,
+Release 1.5 is **signed off**: on a clean checkout of commit `ec13aea`,
 `make signoff` gave SIGNOFF PASS for `glm_lane` (30 checks) and `glm_top`
 (31 checks), in the modes `func`, `shift` and `atspeed`, with every own
 check, the fill ECO and refill stages, the timing with fill, both
 equivalence proofs, the stuck-at and the at-speed tests at the gates, the
 launch-cycle power check and the views' read-back passing, and `signoff run
 --release` then gave SIGNOFF PASS at both levels with the pending list empty
-([runs/release_1_4.rst](runs/release_1_4.rst)).
+([runs/release_1_5.rst](runs/release_1_5.rst)).
 
+- Every build start of frame records a pairing entry: one with an error of
+  its own, one inside a frame and one in the 1,024 cycles after a framing
+  error record an entry with no completed tile row, whose apply frame passes
+  in bypass. The FIFO holds eight entries, and a start of frame that finds
+  it full loses the pairing, after which every apply frame is unpaired until
+  reset (interface specification, Build framing). Five model-versus-RTL
+  cases and two bench runs cover the three kinds and the overflow, and each
+  failed on the previous RTL.
 - A launch-on-capture transition-delay test of the whole block
   ([runs/atspeed_test.rst](runs/atspeed_test.rst)), generated in two time
   frames, applied through the real chains and checked against planted late
@@ -129,20 +138,29 @@ launch-cycle power check and the views' read-back passing, and `signoff run
 - The lane's timing views and the hand-off SPEF take the slow bound (fill
   grounded) at the slow corner and the fast bound (no fill) at the fast one.
 
-The RTL is release 1.2's. It was frozen at commit `a7d146b`, and three RTL
-changes followed: one for a failing test (commit `41125e4`, see
+The RTL was frozen at commit `a7d146b`, and four RTL changes followed: one
+for a failing test (commit `41125e4`, see
 [runs/top_signoff_closure.rst](runs/top_signoff_closure.rst)), the memory
 wrappers' test read path for the stuck-at test's coverage (commit `fe672a6`,
 design review rows U1 to U6, [runs/scan_test.rst](runs/scan_test.rst)), and
 the memory test (commits `cbaa793` and `deba6f4`, design review rows V1 to
-V12, [runs/memory_test.rst](runs/memory_test.rst)). The outline was reshaped
+V12, [runs/memory_test.rst](runs/memory_test.rst)), and the pairing of
+every build start of frame (commit `d7ae982`,
+[runs/release_1_5.rst](runs/release_1_5.rst)). No ECO script or metal patch
+of an earlier layout is left over: the layout stages are scripted and ran on
+the new RTL. The outline was reshaped
 after the freeze to meet the 1:4 rectangle of the requirements, within the
 die area goals that the freeze fixed ([runs/reshape.rst](runs/reshape.rst)).
 
 Not run or not met (each with its reason in
+[runs/release_1_5.rst](runs/release_1_5.rst) and
 [runs/release_1_4.rst](runs/release_1_4.rst)):
 
-- **Transition test coverage.** 66.10% against the target of 85%
+- **Pairing change.** No design review of its own. Which entries the apply
+  side removes once pairing is lost, and the tile-row count after the
+  overflow, do not show at the outputs and are not tested.
+
+- **Transition test coverage.** 65.72% against the target of 85%
   (`atspeed_test.rst`). Two attempts to raise it fell short, and a third
   within the protocol would stay under 76% even with every ND fault
   outside the clock network detected. `make transition-test-target` checks the
@@ -152,13 +170,13 @@ Not run or not met (each with its reason in
 - **Launch-cycle checks.** Static, one cycle: the droop right after the
   launch edge, glitch power and the shift's power are not analysed. The
   current density at 1.25 times the busiest pattern's power stands at
-  93.1% of the allowed.
+  95.2% of the allowed.
 - **At-speed patterns at the gates.** Zero-delay, 128 of them; the timing
   at 120 MHz rests on mode `atspeed`.
 - **Lane global route.** The final global route reports 5 tracks over on
   5 gcell edges, which detailed routing resolves with no DRC fault. Release
   1.3's report was the same and was recorded as 0.
-- **Density margins.** Metal2 and Metal3 stand at 36.1% and 36.2% on the
+- **Density margins.** Metal2 and Metal3 stand at 36.1% and 36.1% on the
   whole die against the global minimum of 35%.
 - **Extra DRC rules in the release runs.** Left out by the release bars; they
   passed in the ordinary runs of the same checkout.
