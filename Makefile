@@ -207,6 +207,6 @@ signoff: lane-final lane-eco lane-fill lane-fill-eco lane-refill lane-abstract t
 # its own targets one at a time.
 .PHONY: signoff-own-checks signoff-test-checks
 signoff-own-checks:
-	$(MAKE) -j1 signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final
+	$(MAKE) -j1 signoff-checks check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top check-tm2-space decap-capacitance check-test-power mbist-faults scan-shift-lane scan-shift-top reset-x eq-final
 signoff-test-checks:
 	$(MAKE) -j1 scan-test transition-test launch-activity check-launch-power check-launch-power-selftest

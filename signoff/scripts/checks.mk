@@ -18,7 +18,7 @@ SRAM_LIBS_SLOW = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: check-flat-timing check-clock-tree check-bist-timing check-test-power check-ir-em check-utilization check-scripts-selftest \
-  check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top decap-capacitance \
+  check-fill-timing check-fill-timing-selftest check-density-lane check-density-lane-selftest density-top check-tm2-space decap-capacitance \
   launch-activity check-launch-power check-launch-power-selftest signoff-checks
 
 check-flat-timing:
@@ -91,6 +91,15 @@ check-density-lane-selftest:
 	! python3 $(CHECKS)/density.py --gds $(BUILD)/glm_lane/eco/7_eco.gds --out $(CHECKS_BUILD)/density_lane_selftest \
 	  $(DENSITY_ARGS) > $(CHECKS_BUILD)/density_lane_selftest.log
 	grep -q "^rule M1.j: .*this level" $(CHECKS_BUILD)/density_lane_selftest.log
+
+# TOPMETAL2 SPACE BESIDE A WIDE LINE
+# The kit's recommended rule TM2.bR on the top's GDS, lanes and memories included: the kit's deck reports no
+# marker for it here, even on two wide bars 3 um apart (the self-test's first case), so the project judges it.
+check-tm2-space:
+	mkdir -p $(CHECKS_BUILD)/tm2_space
+	python3 $(CHECKS)/tm2_wide_space.py --gds $(BUILD)/glm_top/refill/10_refill.gds --top glm_top \
+	  --out $(CHECKS_BUILD)/tm2_space | tee $(CHECKS_BUILD)/tm2_space.log
+	tail -n 1 $(CHECKS_BUILD)/tm2_space.log | grep -q '^PASS'
 
 # DECOUPLING CAPACITANCE
 decap-capacitance:

@@ -119,6 +119,21 @@ expect fail clock_tree_bist_open flat clock_tree sta_good FLAT_CORNERS=slow CLOC
 # The small design has no memory test, so the BIST path groups are empty and must fail.
 expect fail bist_timing_no_paths flat bist_timing sta_good FLAT_CORNERS=slow
 
+# TOPMETAL2 SPACE BESIDE A WIDE LINE
+# Each case is drawn by the check itself; bars 3 um apart, a cell that is not there and a layout without
+# TopMetal2 must fail.
+tm2() {
+  local case=$1 top=$2
+  python3 "$here/tm2_wide_space.py" --draw "$case" --gds "$work/tm2_$case.gds" &&
+    python3 "$here/tm2_wide_space.py" --gds "$work/tm2_$case.gds" --top "$top"
+}
+expect pass tm2_cases python3 "$here/tm2_wide_space.py" --selftest
+expect fail tm2_bars_3um tm2 bars_3um selftest
+expect fail tm2_notch tm2 notch selftest
+expect pass tm2_bars_5um tm2 bars_5um selftest
+expect fail tm2_wrong_cell tm2 bars_5um glm_top
+expect fail tm2_no_metal tm2 no_metal selftest
+
 if [ $failed -ne 0 ]; then
   echo "FAIL selftest"
   exit 1
