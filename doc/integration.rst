@@ -74,8 +74,8 @@ Each rail is fed at five taps on TopMetal2, three on the north edge and two
 on the south edge, as the chip's pad plan fixes. Each tap is a block pin of
 ``glm_top``, a 20 um wide stub from its rail's bar out to the die edge, listed
 in the taps table above. The VDD bar lies outside the VSS bar on both edges,
-so each VSS stub crosses the VDD bar through a gap that a TopMetal1 bridge
-closes for VDD. The chip's core ring connects to the stubs at the die edge on
+5 um from it (both bars are 14 um wide), so each VSS stub crosses the VDD bar
+through a gap that a TopMetal1 bridge closes for VDD. The chip's core ring connects to the stubs at the die edge on
 TopMetal2.
 
 The lane's own supply pins are TopMetal1 straps, which the top's TopMetal2

@@ -383,7 +383,9 @@ Power
 The chip's core ring feeds each rail at five taps (three north, two south).
 Each tap is a block pin on TopMetal2, a 20 um stub from its rail's bar out to
 the die edge. The VDD bar lies outside the VSS bar, so each VSS stub crosses
-it through a gap that a TopMetal1 bridge closes for VDD. A lane has Metal1
+it through a gap that a TopMetal1 bridge closes for VDD. The bars are 14 um
+wide and 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um
+over a run of more than 50 um (TM2.bR). A lane has Metal1
 rails, Metal5 straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 straps (2.2 um every 75.6 um) that are its supply pins. The top adds
 the two bars on each short edge, its own TopMetal1 stripes on the lanes'

@@ -41,10 +41,13 @@ utl::info FLW 131 [format "TopMetal1 stripes every %.2f um from %.2f um, on the 
 # TOP GRID
 # The ring's TopMetal2 sides are the tap bars, 12 um clear of the core on the
 # short edges so that the power trunks can drop to TopMetal1 under the inner
-# bar. Its TopMetal1 sides run in the spine and in the east strip.
+# bar. Its TopMetal1 sides run in the spine and in the east strip. The two
+# 14 um TopMetal2 bars of an edge run side by side over the die's width, so
+# they keep the kit's 5 um space beside a line wider than 5 um over a run of
+# more than 50 um (TM2.bR); TopMetal1 has no such rule.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {14.0 14.0} \
-  -spacings {3.0 3.0} -core_offsets {2.0 12.0}
+  -spacings {5.0 3.0} -core_offsets {2.0 12.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
   -pitch $pitch -offset $offset -extend_to_core_ring
