@@ -211,7 +211,7 @@ controllers add about 9,600 faults a lane, so the pattern count rose from
 balanced chains a routed top built on the lanes of release 1.1 took 2,186
 patterns and 59.2 ms.
 
-.. list-table:: Stuck-at and at-speed tests of release 1.5, from ``make scan-test`` and ``make transition-test`` in its release run (``runs/release_1_5.rst``)
+.. list-table:: Stuck-at and at-speed tests of release 1.6, from ``make scan-test`` and ``make transition-test`` in its release run (``runs/release_1_6.rst``)
    :header-rows: 1
 
    * - Figure

@@ -7,7 +7,11 @@ corners, and all figures are in ns unless noted. Overflow is global-route
 overflow after the router's last pass, DRC the detailed router's count. Area
 is the standard-cell area (macros and lanes aside).
 
-Lane run 9 and top run 16 come from the release run of release 1.5 (``make
+Lane run 10 and top run 17 come from the release run of release 1.6 (``make
+signoff`` on a clean checkout of commit ``30c5b8a``, ``release_1_6.rst``);
+the lane and the top's figures are those of release 1.5, whose top had its
+two TopMetal2 tap bars 3 um apart. Lane run 9 and top run 16 come from the
+release run of release 1.5 (``make
 signoff`` on a clean checkout of commit ``ec13aea``, ``release_1_5.rst``);
 the lane is the same as in release 1.4, whose top is recorded in
 ``release_1_4.rst`` alone. Lane run 8 and top run 15 come from the release run of release 1.3 (``make
@@ -292,6 +296,24 @@ global route on the way to the new outline.
      - 0
      - 0
      - 401,984
+   * - lane
+     - 10: release 1.6 (``30c5b8a``), as in release 1.5
+     - GDS, ECO, fill, fill ECO, refill, sign-off (PASS)
+     - +0.340
+     - 0
+     - +0.058
+     - 5
+     - 0
+     - 275,370
+   * - top
+     - 17: on lane run 10, release 1.6, tap bars 5 um apart (TM2.bR)
+     - GDS, ECO, fill, fill ECO, refill, sign-off (PASS)
+     - +0.957
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 401,984
 
 Records
 -------
@@ -311,8 +333,10 @@ Records
   the tap stubs, the scan enable timed in shift, the lane fed at the trunk
   landings, with the five worst paths of each level.
 - `Release 1.0 <release_1_0.rst>`_, `release 1.1 <release_1_1.rst>`_,
-  `release 1.2 <release_1_2.rst>`_ and `release 1.3 <release_1_3.rst>`_: the
-  release runs on clean checkouts of their commits.
+  `release 1.2 <release_1_2.rst>`_, `release 1.3 <release_1_3.rst>`_,
+  `release 1.4 <release_1_4.rst>`_, `release 1.5 <release_1_5.rst>`_ and
+  `release 1.6 <release_1_6.rst>`_: the release runs on clean checkouts of
+  their commits.
 - `Fill <fill.rst>`_: the fill stage of both levels, the density of every
   layer before and after, the timing with the fill, and the power, IR drop
   and current density of the filled layout.
@@ -330,8 +354,9 @@ Pictures and excerpts
 - ``glm_top_place.png``, ``glm_top_route.png``: the top after placement and
   after routing.
 - ``glm_lane_signoff.txt``, ``glm_top_signoff.txt``: excerpts of the sign-off
-  reports of the release 1.3 run, and ``glm_lane_release.txt``,
-  ``glm_top_release.txt`` of its ``--release`` runs.
+  reports of the release 1.6 run, and ``glm_lane_release.txt``,
+  ``glm_top_release.txt`` of its ``--release`` runs, written with
+  ``own_checks.txt`` by ``excerpts.sh`` from the run's logs.
 - ``signoff.csv``: the figures that the sign-off command records and compares.
 - ``own_checks.txt``: the project's own checks, the equivalence proofs and the
   views' read-back of the same run.

@@ -1,16 +1,19 @@
 # Sitiawan-GLM
 
-**Release 1.5 is commit `ec13aea`.** Every build start of frame now
-records a pairing entry, also one that begins no normal frame, so every
-apply frame pairs with its own build frame, and the entry FIFO holds eight
-entries. The top was laid out again on that RTL and signed off with the
-lane, which the same flow rebuilt unchanged. Its figures come from the
-release run on a clean checkout of that commit, recorded in
-[runs/release_1_5.rst](runs/release_1_5.rst). The commits after it change
-`runs/`, this README and the integration notes.
+**Release 1.6 is commit `30c5b8a`.** The two 14 um TopMetal2 tap bars on
+each short edge of the top are 5 um apart instead of 3 um, which the kit's
+recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a
+run of more than 50 um, and a new own check, `check-tm2-space`, judges that
+rule on the top's GDS, because the kit's deck as run here reports nothing
+for it. The RTL, the lane and every signal route of the top are those of
+release 1.5. Its figures come from the release run on a clean checkout of
+that commit, recorded in [runs/release_1_6.rst](runs/release_1_6.rst). The
+commits after it change `runs/`, this README and the integration notes.
 
-Release 1.4 is commit `5dab403` ([runs/release_1_4.rst](runs/release_1_4.rst)),
-which added the launch-on-capture transition-delay test
+Release 1.5 is commit `ec13aea` ([runs/release_1_5.rst](runs/release_1_5.rst)),
+in which every build start of frame records a pairing entry, release 1.4
+is commit `5dab403` ([runs/release_1_4.rst](runs/release_1_4.rst)), which
+added the launch-on-capture transition-delay test
 ([runs/atspeed_test.rst](runs/atspeed_test.rst)) and the fill ECO stage,
 release 1.3 is commit `e394ba4` ([runs/release_1_3.rst](runs/release_1_3.rst)),
 release 1.2 is commit `230a53a` ([runs/release_1_2.rst](runs/release_1_2.rst)),
@@ -34,10 +37,10 @@ The routed top is in [runs/glm_top_route.png](runs/glm_top_route.png) and the ro
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.5 on a clean
-checkout of commit `ec13aea`: one `make signoff`, then `signoff run
+Every figure below comes from the release run of release 1.6 on a clean
+checkout of commit `30c5b8a`: one `make signoff`, then `signoff run
 --release` on the lane and on the top in the same checkout
-([runs/release_1_5.rst](runs/release_1_5.rst)). "Release run" in a row names
+([runs/release_1_6.rst](runs/release_1_6.rst)). "Release run" in a row names
 that run and the check or report that gave the figure. The report excerpts
 are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 [runs/glm_top_release.txt](runs/glm_top_release.txt),
@@ -47,8 +50,8 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (9 min 0 s) |
-| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (23 min 3 s) |
+| Lane release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults** | release run, `signoff run --release` (6 min 37 s) |
+| Top release verdict | SIGNOFF PASS, nothing open | **SIGNOFF PASS glm_top: 31 passed; not applicable: frozen, rebuilt, faults** | release run, `signoff run --release` (18 min 33 s) |
 | At-speed mode `atspeed`, 8.333 ns, lane | at least 0, slow and fast | setup +0.563 ns (slow), hold +0.059 ns (fast) | release run, lane sign-off |
 | At-speed mode, top (lanes by their views) | at least 0, slow and fast | setup +0.957 ns, hold +0.060 ns | release run, top sign-off |
 | At-speed mode, flat across the hierarchy | at least 0, slow and fast | setup +0.621 ns, hold +0.044 ns | release run, own check `check-flat-timing` |
@@ -56,9 +59,9 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 | Transition patterns and tester time at 25 MHz | none | 4,845 patterns, 3,498,812 cycles, 140.0 ms (stuck-at: 3,813 patterns, 110.0 ms) | release run, `make transition-test`, `make scan-test` |
 | Transition patterns at the gates | no mismatch; planted faults caught | 128 launch-on-capture patterns through the chains of the routed netlists, 0 mismatches; a slow-to-rise fault on a lane cell and a slow-to-fall fault on a top cell each fail at their first detecting pattern and at none before | release run, `make transition-test` |
 | Launch-cycle power, busiest pattern | none | 176.3 mW for the block against 90.9 mW at the workload (same method): top's own cells 55.4 mW against 11.2 mW, worst lane 31.9 mW against 19.9 mW; pattern 3248, 5,349 flops switching | release run, own check `check-launch-power` |
-| IR drop at 1.25 times the launch-cycle power | 2% of 1.2 V, top plus lane | 0.96% VDD, 1.24% VSS (11.57 mV and 14.86 mV, top plus the worst lane) | release run, own check `check-launch-power` |
+| IR drop at 1.25 times the launch-cycle power | 2% of 1.2 V, top plus lane | 0.97% VDD, 1.24% VSS (11.59 mV and 14.86 mV, top plus the worst lane) | release run, own check `check-launch-power` |
 | Current density at 1.25 times the launch-cycle power | 70% of the LEF DC limit | 95.2% of the allowed (top VSS TopMetal1), 0 over; the limit is reached at 1.05 times this power | release run, own check `check-launch-power` |
-| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.38% (Metal2 36.10%, Metal3 36.10%), TopMetal1 36.52%, TopMetal2 59.41% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
+| Density, whole die | every rule of the kit's density deck, global and in windows | passes: Activ 38.42%, Metal1 to Metal5 38.01 to 45.38% (Metal2 36.10%, Metal3 36.10%), TopMetal1 36.53%, TopMetal2 59.40% | release run, top sign-off `drc` with `[decks] density = true`, own check `density-top` |
 | Density, lane | every rule but TopMetal2's, which the top draws | passes: Activ 38.75%, Metal1 to Metal5 37.44 to 49.03%, TopMetal1 35.36% | release run, own check `check-density-lane` |
 | Timing with fill after the fill ECO (own extraction) | setup at least 0.20 ns with the fill grounded (slow), hold at least 0.03 ns without fill (fast), every mode | lane setup +0.317 ns (fill grounded, slow), hold +0.064 ns (without fill, fast); top alone +0.776 ns and +0.096 ns; flat +0.317 ns and +0.048 ns (func); `atspeed` lane +0.349 ns and +0.064 ns, flat +0.348 ns and +0.048 ns; `scan_en` +25.76 ns and +0.049 ns (release 1.3: lane and flat setup +0.060 ns with the fill grounded, no repair) | release run, own check `check-fill-timing` |
 | Decoupling capacitance | none | 6.60 nF for the block: 1.285 nF a lane, 1.459 nF in the top's rows | release run, `decap-capacitance` |
@@ -85,6 +88,7 @@ are in [runs/glm_lane_release.txt](runs/glm_lane_release.txt),
 | Lane global route | no overflow | **5 tracks over on 5 gcell edges** (Metal3 1, Metal5 4), which detailed routing resolves; tightest gcell 89%. Release 1.3 had the same report and was recorded as 0 | release run, lane flow's global route |
 | Top setup and hold, slow and fast | at least 0 | +0.957 ns and +0.060 ns (without fill; lanes by views with the slow bound at slow and the fast bound at fast) | release run, top sign-off |
 | Top DRC, LVS, antenna | clean | clean with the fill in and the density rules on the whole die, lanes as black boxes that their own run passed; the kit's extra DRC rules in the ordinary run only | release run, top sign-off (ordinary and `--release`) |
+| Top TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which the kit's deck misses here) | 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um, no marker | 0 markers on the whole die (7 on release 1.5's layout, where the tap bars were 3 um apart) | release run, own check `check-tm2-space` |
 | Top power at the workload | none | 91.6 mW, each lane at the 20.08 mW of its own run (an estimate, as the sign-off notes) | release run, top sign-off |
 | Flat insertion and skew, every corner | 5.1 ns, 0.7 ns | 2.282 ns and 0.387 ns (slow), all 56 macro clock pins | release run, own check `check-clock-tree` |
 | Flat timing across the hierarchy | at least 0 | setup +0.340 ns, hold +0.044 ns (func), every mode, slow and fast, without fill | release run, own check `check-flat-timing` |
@@ -106,15 +110,20 @@ IR-drop and current-density maps at 1.25 times the workload are in
 
 ## Status
 
-Release 1.5 is **signed off**: on a clean checkout of commit `ec13aea`,
+Release 1.6 is **signed off**: on a clean checkout of commit `30c5b8a`,
 `make signoff` gave SIGNOFF PASS for `glm_lane` (30 checks) and `glm_top`
 (31 checks), in the modes `func`, `shift` and `atspeed`, with every own
 check, the fill ECO and refill stages, the timing with fill, both
 equivalence proofs, the stuck-at and the at-speed tests at the gates, the
 launch-cycle power check and the views' read-back passing, and `signoff run
 --release` then gave SIGNOFF PASS at both levels with the pending list empty
-([runs/release_1_5.rst](runs/release_1_5.rst)).
+([runs/release_1_6.rst](runs/release_1_6.rst)).
 
+- The two TopMetal2 tap bars on each short edge of the top are 5 um apart,
+  as the kit's recommended rule TM2.bR asks beside a line wider than 5 um
+  over a run of more than 50 um; they were 3 um apart, 7 markers, up to
+  release 1.5. The own check `check-tm2-space` judges that rule on the top's
+  GDS in `make signoff`, and its self-test runs in CI.
 - Every build start of frame records a pairing entry: one with an error of
   its own, one inside a frame and one in the 1,024 cycles after a framing
   error record an entry with no completed tile row, whose apply frame passes
@@ -148,14 +157,21 @@ V12, [runs/memory_test.rst](runs/memory_test.rst)), and the pairing of
 every build start of frame (commit `d7ae982`,
 [runs/release_1_5.rst](runs/release_1_5.rst)). No ECO script or metal patch
 of an earlier layout is left over: the layout stages are scripted and ran on
-the new RTL. The outline was reshaped
+the new RTL, and the ring change of release 1.6 (commit `30c5b8a`) is in the
+top's supply script, from which the top was laid out again. The outline was reshaped
 after the freeze to meet the 1:4 rectangle of the requirements, within the
 die area goals that the freeze fixed ([runs/reshape.rst](runs/reshape.rst)).
 
 Not run or not met (each with its reason in
+[runs/release_1_6.rst](runs/release_1_6.rst),
 [runs/release_1_5.rst](runs/release_1_5.rst) and
 [runs/release_1_4.rst](runs/release_1_4.rst)):
 
+- **TM2.bR in the sign-off command's DRC.** The kit's deck reports no
+  marker for this rule on this machine, even on two wide bars 3 um apart, so
+  the sign-off's `drc` check does not judge it; the own check
+  `check-tm2-space` stands in, on the top's GDS (the lane draws no
+  TopMetal2).
 - **Pairing change.** No design review of its own. Which entries the apply
   side removes once pairing is lost, and the tile-row count after the
   overflow, do not show at the outputs and are not tested.
@@ -230,7 +246,8 @@ points against the top's layout, and runs the sign-off command on the lane
 and then on the top. Two groups then run side by side: the project's own
 checks (flat timing in every mode, flat clock insertion and skew, IR drop and
 current density at 1.25 times the workload, utilization, timing with the
-fill, the lane's and the whole die's density, the decoupling capacitance, the
+fill, the lane's and the whole die's density, the TopMetal2 space beside wide
+lines (`check-tm2-space`), the decoupling capacitance, the
 memory test's paths and power, the planted-fault memory test at RTL and on a
 routed lane netlist, scan shift, four-state reset and the equivalence proofs
 of both final netlists), and the scan tests (`make scan-test` and `make
